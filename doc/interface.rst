@@ -1,0 +1,182 @@
+PRACH detector interface
+========================
+
+This document gives what is seen at the ports and registers of ``prach``:
+every port, the register map, the AHB-Lite responses, the report word, and
+the outcome wherever two requests can meet on one address or resource. The
+function and arithmetic are in the *PRACH detector specification*.
+
+Ports
+-----
+
+=======================  ===  =====  ======  ===============================================
+port                     dir  width  clock   description
+=======================  ===  =====  ======  ===============================================
+``clk``                  in   1              compute clock, 904 ps
+``rst_n``                in   1      async   compute reset, active low
+``hclk``                 in   1              fabric clock, 2.0 ns
+``hresetn``              in   1      hclk    fabric reset, active low, released on ``hclk``
+``s_axis_tdata``         in   64     clk     two antenna samples a beat
+``s_axis_tvalid``        in   1      clk
+``s_axis_tready``        out  1      clk     low in reset and while both tone buffers are full
+``s_axis_tlast``         in   1      clk     last beat of a repetition
+``m_axis_tdata``         out  64     clk     one detection
+``m_axis_tvalid``        out  1      clk     low in reset
+``m_axis_tready``        in   1      clk
+``m_axis_tlast``         out  1      clk     last report of an occasion
+``ahb_hsel``             in   1      hclk
+``ahb_haddr``            in   12     hclk    byte address
+``ahb_htrans``           in   2      hclk
+``ahb_hwrite``           in   1      hclk
+``ahb_hsize``            in   3      hclk    only 2 (word) is accepted
+``ahb_hburst``           in   3      hclk    not used; bursts are taken beat by beat
+``ahb_hprot``            in   4      hclk    not used
+``ahb_hwdata``           in   32     hclk
+``ahb_hready``           in   1      hclk
+``ahb_hreadyout``        out  1      hclk
+``ahb_hrdata``           out  32     hclk
+``ahb_hresp``            out  1      hclk    ERROR = 1
+``occasion_start``       in   1      clk     one-cycle pulse from the frame timer
+``scan_en``              in   1              scan shift enable, 0 in functional mode
+``scan_in``              in   8              scan chain inputs
+``scan_out``             out  8              scan chain outputs
+=======================  ===  =====  ======  ===============================================
+
+Chains 0 to 6 shift on ``clk`` and chain 7 on ``hclk``. In the RTL the scan
+outputs are tied low and the chains are inserted in the layout.
+
+Ingress beat
+~~~~~~~~~~~~
+
+==========  ======================
+bits        field
+==========  ======================
+15:0        I of antenna ``2j``
+31:16       Q of antenna ``2j``
+47:32       I of antenna ``2j + 1``
+63:48       Q of antenna ``2j + 1``
+==========  ======================
+
+for beat ``j`` (0 to 15) of a tone. Antenna ``a = 8e + c`` is element row
+``e`` and column ``c`` of the array.
+
+Report word
+~~~~~~~~~~~
+
+==========  ==================================================================
+bits        field
+==========  ==================================================================
+31:0        peak energy of the window
+39:32       lag: offset of the peak from the window's start lag
+43:40       window
+49:44       beam ``b = 16p + q``
+51:50       root
+57:52       azimuth offset, signed, in 1/32 beam (-16 to 16)
+63:58       elevation offset, signed, in 1/32 beam (-16 to 16)
+==========  ==================================================================
+
+Register map
+------------
+
+Every access is a 32-bit word access. A transfer with ``ahb_hsize`` other
+than 2, to an address that is not listed, or that writes a read-only register
+or an out-of-range value gets a two-cycle ERROR response and changes nothing.
+Local registers answer with no wait state. Register-port accesses (roots,
+status and counters) are carried out on the compute side and answer after wait
+states, typically 12 to 20 ``hclk`` cycles, and up to about 90 while a root
+access waits for the zero-pad cycles of a frame.
+
+==============  ============================  ======  =========  ==============================
+address         name                          access  reset      description
+==============  ============================  ======  =========  ==============================
+0x000 to 0x8AC  ``ROOT[k][r]``                rw      none       root ``r`` of tone ``k`` at
+                                                                 ``16k + 4r``: Q in 31:16, I in
+                                                                 15:0 (register port)
+0xC00           ``ID``                        ro      0x50524143 block identifier
+0xC04           ``CONFIG``                    rw      0x00010111 see below (staging)
+0xC08           ``WINDOW_LENGTH``             rw      256        8:0, lags a window (1 to 256)
+0xC0C           ``THRESHOLD``                 rw      0xFFFFFFFF minimum peak energy
+0xC10 to 0xC1C  ``WINDOW_START[i]``           rw      0          start lags of windows
+                                                                 ``4i`` to ``4i + 3``, 8 bits
+                                                                 each, lowest window in 7:0
+0xC20           ``COMMIT``                    wo               writing 1 in bit 0 commits the
+                                                                 staging set (wait states)
+0xC24           ``CONTROL``                   ro               bit 0 ``READY``: the compute
+                                                                 side is out of reset and its
+                                                                 reset flag acknowledged
+0xD00           ``STATE``                     ro      0          1:0 state (0 ``IDLE``, 1
+                                                                 ``ARMED``, 2 ``ACCUMULATE``,
+                                                                 3 ``DRAIN``), 7:4 repetition,
+                                                                 9:8 root being drained
+0xD04           ``OCCASIONS``                 rc      0          counters, 16 bits,
+0xD08           ``DETECTIONS``                rc      0          saturating at 65,535; any write
+0xD0C           ``REPORTS_DROPPED``           rc      0          clears the counter
+0xD10           ``BEATS_DROPPED``             rc      0          (register port)
+0xD14           ``TLAST_ERRORS``              rc      0
+0xD18           ``STARTS_IGNORED``            rc      0
+0xD1C           ``ABANDONED``                 rc      0
+0xD20           ``ROOT_WRITES_IN_DRAIN``      rc      0
+==============  ============================  ======  =========  ==============================
+
+``CONFIG`` fields: 3:0 ``REPETITIONS`` (1 to 12), 6:4 ``SHIFT`` (0 to 7), 10:8
+``ROOTS`` (1 to 4), 20:16 ``WINDOWS`` (1 to 16). Other bits read 0 and must be
+written 0. The reset value gives 1 repetition, shift 1, 1 root and 1 window.
+
+``DETECTIONS`` counts every detection the merge unit produced, dropped ones
+too. ``STATE`` is read live and is stale by the time the read completes.
+
+Configuration sets
+~~~~~~~~~~~~~~~~~~
+
+Software writes the staging registers (``CONFIG`` to ``WINDOW_START``) and
+then ``COMMIT``. The commit moves the whole staging set to the compute side in
+one handshake, and the ``COMMIT`` write completes once the compute side holds
+the new set. Each occasion runs with the set that the compute side held when
+its ``occasion_start`` arrived. The root coefficients are not part of the set:
+they are read from the root store during the drain.
+
+AHB-Lite responses
+~~~~~~~~~~~~~~~~~~
+
+- ``IDLE`` and ``BUSY`` transfers get a zero-wait OKAY.
+- Local registers answer in the data phase with no wait state.
+- Register-port accesses hold ``ahb_hreadyout`` low until the compute side has
+  finished, then answer OKAY with the read data.
+- A register-port access while ``READY`` is low gets ERROR, and so does one
+  that is waiting when the compute side's reset begins.
+- After ``hresetn`` the first register-port access waits, with wait states,
+  until an access that the compute side accepted before the reset has
+  finished.
+
+Where requests meet
+-------------------
+
+========================================  ================================================================
+requests                                  outcome
+========================================  ================================================================
+root write against the correlator's       the write is a read, merge and write of the tone's word in
+reads during a drain                      the zero-pad cycles (139 to 255) of the current frame. Frames
+                                          that start after it use the new value, earlier ones the old
+                                          one, and ``ROOT_WRITES_IN_DRAIN`` counts it
+root write against another root of the    cannot meet: the register port carries one access at a time,
+same tone                                 and the read, merge and write keeps the other three roots
+``COMMIT`` against ``occasion_start``     the occasion takes the set that the compute side held in the
+                                          cycle of ``occasion_start``. After the ``COMMIT`` write has
+                                          completed, every later occasion takes the new set. While the
+                                          commit is in flight the order is free, but the set is always
+                                          whole, never mixed
+``occasion_start`` during ``ARMED`` or    the unfinished occasion is abandoned and the new one starts
+``ACCUMULATE``                            (``ABANDONED``)
+``occasion_start`` during ``DRAIN``       ignored (``STARTS_IGNORED``); the drain finishes
+beats with no occasion armed              accepted and dropped (``BEATS_DROPPED``)
+misplaced ``s_axis_tlast``                counted (``TLAST_ERRORS``); framing follows the beat count
+full report FIFO                          the older waiting word is dropped (``REPORTS_DROPPED``); the
+                                          drain does not wait, and the occasion's last report is kept
+counter read against its increment        the read returns the value before or after the increment;
+                                          the order is free. A clearing write that meets an increment
+                                          in the same cycle leaves 0
+``rst_n`` against a waiting access        ERROR response
+``hresetn`` against an accepted access    the access completes on the compute side; the next access
+                                          waits for it
+two masters                               not possible: AHB-Lite has one master
+========================================  ================================================================

@@ -1,0 +1,46 @@
+module prach_registers (
+    input  wire         hclk,
+    input  wire         hresetn,
+    input  wire         ahb_hsel,
+    input  wire [11:0]  ahb_haddr,
+    input  wire [1:0]   ahb_htrans,
+    input  wire         ahb_hwrite,
+    input  wire [2:0]   ahb_hsize,
+    input  wire [31:0]  ahb_hwdata,
+    input  wire         ahb_hready,
+    output wire         ahb_hreadyout,
+    output wire [31:0]  ahb_hrdata,
+    output wire         ahb_hresp,
+
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         rst,
+    output wire [3:0]   committed_repetitions,
+    output wire [2:0]   committed_shift,
+    output wire [2:0]   committed_roots,
+    output wire [4:0]   committed_windows,
+    output wire [8:0]   committed_window_length,
+    output wire [31:0]  committed_threshold,
+    output wire [127:0] committed_window_start,
+
+    output wire         root_request,
+    output wire         root_write,
+    output wire [7:0]   root_tone,
+    output wire [1:0]   root_select,
+    output wire [31:0]  root_write_data,
+    input  wire         root_done,
+    input  wire [31:0]  root_read_data,
+
+    input  wire [1:0]   state,
+    input  wire [3:0]   repetition,
+    input  wire [1:0]   drain_root,
+    input  wire         ev_occasion_done,
+    input  wire         ev_detection,
+    input  wire         ev_report_dropped,
+    input  wire         ev_beat_dropped,
+    input  wire         ev_tlast_error,
+    input  wire         ev_start_ignored,
+    input  wire         ev_abandoned
+);
+
+endmodule

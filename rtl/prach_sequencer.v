@@ -1,0 +1,32 @@
+module prach_sequencer (
+    input  wire         clk,
+    input  wire         rst,
+    input  wire         occasion_start,
+    input  wire [3:0]   committed_repetitions,
+    input  wire [2:0]   committed_shift,
+    input  wire [2:0]   committed_roots,
+    input  wire [4:0]   committed_windows,
+    input  wire [8:0]   committed_window_length,
+    input  wire [31:0]  committed_threshold,
+    input  wire [127:0] committed_window_start,
+    output wire [3:0]   cfg_repetitions,
+    output wire [2:0]   cfg_shift,
+    output wire [2:0]   cfg_roots,
+    output wire [4:0]   cfg_windows,
+    output wire [8:0]   cfg_window_length,
+    output wire [31:0]  cfg_threshold,
+    output wire [127:0] cfg_window_start,
+    input  wire         first_beat,
+    input  wire         acc_done,
+    input  wire         occasion_end,
+    output wire [1:0]   state,
+    output wire         accept_beats,
+    output wire         flush,
+    output wire         drain_start,
+    output wire         front_active,
+    output wire         back_active,
+    output wire         ev_start_ignored,
+    output wire         ev_abandoned
+);
+
+endmodule
