@@ -177,12 +177,12 @@ pipeline of eight butterfly stages, grouped in four pairs ``g = 0..3``. Pair
 
 1. First butterfly, for ``i = 0 .. h1 - 1``, with ``u = x[i]`` and
    ``v = x[i + h1]``:
-   ``x[i] = rnd(u + v, 1)`` and ``x[i + h1] = rnd(u - v, 1)``.
+   ``x[i] = sat(rnd(u + v, 1))`` and ``x[i + h1] = sat(rnd(u - v, 1))``.
 2. Second butterfly, on each half ``o = 0`` and ``o = h1`` of the block, for
    ``i = 0 .. h2 - 1``, with ``u = x[o + i]`` and ``v = x[o + i + h2]``. In the
    half ``o = h1`` the term ``v`` is first multiplied by ``+j``, which is exact
    because the sum is formed at 17 bits before the shift:
-   ``x[o + i] = rnd(u + v', 1)`` and ``x[o + i + h2] = rnd(u - v', 1)``, where
+   ``x[o + i] = sat(rnd(u + v', 1))`` and ``x[o + i + h2] = sat(rnd(u - v', 1))``, where
    ``v' = v`` for ``o = 0`` and ``v' = jv = -Im(v) + j Re(v)`` for ``o = h1``.
 3. Twiddle, for pairs ``g = 0, 1, 2``: the sample at block position
    ``o1 h1 + o2 h2 + i`` (``o1, o2`` in {0, 1}) is replaced by
@@ -191,7 +191,10 @@ pipeline of eight butterfly stages, grouped in four pairs ``g = 0..3``. Pair
    the multiplier, including those with ``m = 0`` (``T(0) = 32767``).
 
 Every butterfly halves, so the transform scales by 1/256 in all. A butterfly
-never overflows, so it has no limiter. The last pair has no twiddle. The
+result can still reach 32768 (``rnd(32767 + 32768, 1)``, for example with
+``x[0] = 32767`` and ``x[128] = -32768``), so every butterfly output is limited
+to 16 bits, which keeps the delay lines at 16 bits a part. The last pair has
+no twiddle. The
 output leaves in bit-reversed order: the sample at output position ``n`` is the
 transform value of lag ``bitrev8(n)``.
 
@@ -250,8 +253,9 @@ Report order
 Reports of one occasion leave in the order of the roots. Within a root the
 beams are evaluated in the order below, and within a beam the windows in
 ascending order. Beam ``(p, q)`` of rows 0 to 2 is evaluated once beam
-``(p + 1, q)`` is out of the detector. Row 3 is evaluated as its neighbors
-complete, and the wrapping pair last:
+``(p + 1, q)`` is out of the detector. Beam ``(3, q - 1)`` of row 3 is
+evaluated once ``(3, q)`` is out, and the four beams that wait for ``(3, 15)``
+come last:
 
 .. code-block:: none
 

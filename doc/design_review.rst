@@ -1,0 +1,174 @@
+Design review
+=============
+
+The block plan was reviewed before any design work by reviewers who had only
+the requirements and the plan. Each row below is a case that failed on the
+plan as first written, with its fix and the test or run that covers it. A
+second review of the plan added R-14 to R-17. Runs are the testbench runs
+(``+test=NAME``) and the flow's stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R-1
+     - Toggle handshakes between ``hclk`` and ``clk``: ``hresetn`` alone after
+       an odd number of configuration transfers leaves the toggles unequal,
+       and the compute side takes the reset defaults as a new transfer. A root
+       write in flight when ``hresetn`` asserts is carried out with reset
+       address and data.
+     - high
+     - Four-phase request and acknowledge, held fields not reset, requests
+       ignored while the other side's reset flag is set, a waiting access
+       ends with ERROR when the compute side enters reset.
+     - ``fabric_reset``, ``compute_reset``
+   * - R-2
+     - ``hresetn`` through a two-flop reset synchronizer: the master's first
+       NONSEQ after the release meets a slave still in reset, is answered
+       OKAY and lost.
+     - high
+     - The ``hclk`` domain uses ``hresetn`` directly as its synchronous reset,
+       timed as an ``hclk`` input. Only its copy into ``clk`` is synchronized.
+     - ``fabric_reset`` (access in the first cycle after the release)
+   * - R-3
+     - A unit whose clock gate is closed never sees a synchronous reset, so
+       ``rst_n`` pulsed while the correlator is gated leaves its counters
+       mid-frame.
+     - high
+     - Every clock gate's enable is the functional enable ORed with the
+       domain's reset.
+     - ``compute_reset`` (reset while the drain units are gated)
+   * - R-4
+     - A drain that stalls on a full report FIFO misses the 70,000-cycle
+       deadline after about 3,000 cycles of ``m_axis_tready`` low, and after
+       about 13,000 the next occasion overwrites the beam store mid-drain.
+     - high
+     - The drain never stalls. Reports that find the FIFO full are dropped
+       and counted, and the occasion's last report is kept.
+     - ``backpressure``
+   * - R-5
+     - A saturated beam times a 45-degree root gives 46,339, which wraps to
+       -19,197 in 16 bits and removes the strongest peak. The transforms'
+       products have the same headroom problem.
+     - high
+     - Every rounding point rounds half up and then saturates. The spatial
+       transform keeps its eight products at full precision until one final
+       rounding.
+     - ``fullscale``, model self-test
+   * - R-6
+     - A configuration change of 17 writes with ``occasion_start`` after the
+       fifth runs with a mix of old and new window bounds that software never
+       wrote.
+     - medium
+     - Staging registers and a commit that moves the whole set in one
+       handshake. An occasion takes the last committed set.
+     - ``commit_race``
+   * - R-7
+     - At the first merge rate (16 windows per 256 cycles) the drain takes
+       70,143 cycles before any pipeline stage is counted, over the 70,000
+       deadline.
+     - high
+     - A window is evaluated in at most 8 cycles, and row 3 is evaluated as
+       its neighbors complete.
+     - ``workload`` (``drain_cycles``)
+   * - R-8
+     - At the first merge rate the next root's beam (0, q) is written over
+       row 2 before (3, q) is evaluated, so row 3 reads the next root's peaks.
+     - high
+     - Follows from R-7's rate and the evaluation order of R-14.
+     - ``workload`` (four roots, users in row 3 of roots 0 to 2)
+   * - R-9
+     - In the transform's own beam order elevation rows 0 and 3 are
+       neighbors, so one user near -1/8 is reported twice with offsets that
+       point the wrong way.
+     - medium
+     - Beams in centered order, row ``p`` at ``(p - 2)/4`` and column ``q`` at
+       ``(q - 8)/16`` cycles per element.
+     - ``elevation``
+   * - R-10
+     - The 256x128 macro has no write mask, so a 32-bit write of one root
+       clears the other three roots of that tone. Peak-store entries paired
+       across row parities clobber each other the same way.
+     - medium
+     - Root writes are a read, merge and write on the compute side in the
+       zero-pad cycles. A peak-store word holds two windows of one beam.
+     - ``registers`` (read-back of the other roots)
+   * - R-11
+     - About 1,700 macro inputs need several hold buffers each at the fast
+       corner, 5,000 to 9,000 cells that do not exist at synthesis, so a
+       sizing choice from the synthesized count overshoots 50,000 placed
+       cells by 16 to 26%.
+     - medium
+     - The synthesized count is carried to a placed estimate with a line for
+       hold and clock buffers, and the choice is confirmed after the first
+       clock tree and hold repair.
+     - sizing table in the integration notes
+   * - R-12
+     - Pin channels between beam-store banks of about 10 um get no tap cells,
+       yet the plan put scan flops and hold buffers in them.
+     - medium
+     - Pin channels and narrow gaps are placement blockages. Bank registers
+       and hold buffers sit in the band above the banks.
+     - floorplan check, ``signoff --early`` taps
+   * - R-13
+     - Zone B held about 5,100 um2 of cells in 55 x 130 um, 71% before growth,
+       while zone A was 8% full.
+     - medium
+     - Zones of about 20, 65, 215 and 100 um, sized again from the first
+       placement.
+     - placement run record
+   * - R-14
+     - Root 0's beam (3, 15) completes at T. Evaluated in the plan's order,
+       (3, 0) runs from T + 384 to T + 512, but root 1's beam (0, 0) is
+       written over (2, 0) at T + 256, so (3, 0) is compared with root 1's
+       energies.
+     - high
+     - After (3, 15) completes the order is (2, 15), (3, 0), (3, 14),
+       (3, 15), and the next root's (0, 0) is written only after (3, 0) has
+       read (2, 0).
+     - ``workload`` (row 3 of roots 0 to 2 against the model)
+   * - R-15
+     - After ``hresetn`` an access that the compute side accepted earlier is
+       still running, its acknowledge is low, and the first new access
+       overwrites the held fields. The old write then corrupts the new
+       access, or its acknowledge completes the new read with wrong data.
+     - high
+     - Each domain keeps its reset flag set after the release until the
+       other side has finished or cancelled its old access, lowered its
+       handshake and acknowledged the flag. Register-port accesses wait
+       until then.
+     - ``fabric_reset`` (reset during a waiting root write)
+   * - R-16
+     - ``reset_sync`` asserts asynchronously, and its output fed synchronous
+       resets and clock-gate enables, so a reset edge near a clock edge could
+       leave neighbors metastable or make a runt clock pulse. Timing does not
+       cover that path.
+     - medium
+     - ``reset_sync`` is followed by two plain ``clk`` flip-flops, and only
+       their output drives synchronous resets, port gating and clock-gate
+       enables, so assertion is synchronous and timed too.
+     - RTL structure (top level), ``compute_reset``
+   * - R-17
+     - Twelve repetitions programmed, eleven delivered: a sequencer that
+       starts only from idle adds the next occasion's first repetition to the
+       old eleven and reports the mixture.
+     - medium
+     - ``occasion_start`` during ``ARMED`` or ``ACCUMULATE`` abandons the
+       occasion, clears the tone buffers and pipeline, takes a new snapshot,
+       restarts at repetition 0 and counts ``ABANDONED``.
+     - ``errors``
+
+The review also checked, by arithmetic from the plan and the kit's views, and
+found sound: the macro area (17,289 um2) inside a 390 x 130 um outline at 54%,
+8,896 cycles a repetition (17,792 at half rate) inside a symbol of about
+39,500, the beam-store map (1,112 words, 88 in bank 4), the store's port load,
+energies up to 2^31 in 32 bits, the delay-line read address one ahead of the
+write, the bit-reversed IFFT output against 16 parallel window registers, the
+pin counts per edge, the registered port budgets, the three-cycle SRAM read to
+the correlator, the IFFT loop at about 550 ps and the static IR drop with
+16.5 mW of macros fed over M9. These are estimates, not measured results.
