@@ -332,6 +332,13 @@ occasion is never dropped. An occasion without detections sends nothing. The
 drain never waits for the report port, so its time does not depend on
 ``m_axis_tready``.
 
+The FIFO counts as full when it holds 16 words at the start of the cycle, so a
+word that leaves on ``m_axis`` in the same cycle does not make room. This keeps
+``m_axis_tready`` out of the push logic. In the rare case where a new
+occasion's detection arrives while the previous occasion's last word still
+waits for room, the new detection is dropped and counted, because the last
+word is never dropped.
+
 Occasion timing
 ~~~~~~~~~~~~~~~
 

@@ -1,3 +1,8 @@
+// Report path. A new detection takes the holding register and pushes the word
+// held before it into a 16-word FIFO, or drops that word when the FIFO is
+// full. The end of an occasion marks the held word as last, and it then waits
+// for room, so the last report is never dropped. The FIFO's head is an output
+// register that drives the stream, and the other 15 words sit in a ring.
 module prach_report (
     input  wire        clk,
     input  wire        rst,
@@ -10,5 +15,114 @@ module prach_report (
     output wire        m_axis_tlast,
     output wire        ev_report_dropped
 );
+
+    // holding register
+    reg        hold_valid;
+    reg        hold_last;
+    reg [63:0] hold_data;
+
+    // output register and ring
+    reg        out_valid;
+    reg        out_last;
+    reg [63:0] out_data;
+    reg [64:0] ring [0:14];
+    reg [3:0]  ring_read;
+    reg [3:0]  ring_write;
+    reg [3:0]  ring_count;
+    reg        dropped;
+
+    // Full means 16 words at the start of the cycle. A word that leaves in
+    // the same cycle does not make room, which keeps the ready input off the
+    // push logic.
+    wire full = out_valid & (ring_count == 4'd15);
+    wire push = hold_valid & (report_valid | hold_last) & ~full;
+    wire pop = out_valid & m_axis_tready;
+    wire out_free = ~out_valid | pop;
+    wire ring_empty = ring_count == 4'd0;
+    wire refill = out_free & ~ring_empty;
+    wire bypass = out_free & ring_empty & push;
+    wire ring_push = push & ~bypass;
+
+    // A new detection that meets a last word still waiting for room is the
+    // one dropped, because the occasion's last report is always kept.
+    wire drop_held = report_valid & hold_valid & full & ~hold_last;
+    wire drop_new = report_valid & hold_valid & full & hold_last;
+
+    reg [64:0] ring_head;
+    integer    index;
+
+    always @(*) begin
+        ring_head = 65'd0;
+        for (index = 0; index < 15; index = index + 1)
+            if (ring_read == index[3:0])
+                ring_head = ring[index];
+    end
+
+    wire [3:0] ring_read_next = ring_read == 4'd14 ? 4'd0 : ring_read + 4'd1;
+    wire [3:0] ring_write_next = ring_write == 4'd14 ? 4'd0 : ring_write + 4'd1;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            hold_valid <= 1'b0;
+            hold_last <= 1'b0;
+            out_valid <= 1'b0;
+            out_last <= 1'b0;
+            out_data <= 64'd0;
+            ring_read <= 4'd0;
+            ring_write <= 4'd0;
+            ring_count <= 4'd0;
+            dropped <= 1'b0;
+        end else begin
+            dropped <= drop_held | drop_new;
+
+            // holding register
+            if (report_valid & ~drop_new) begin
+                hold_valid <= 1'b1;
+                hold_last <= occasion_end;
+            end else if (push) begin
+                hold_valid <= 1'b0;
+                hold_last <= 1'b0;
+            end else if (occasion_end) begin
+                hold_last <= hold_valid;
+            end
+
+            // output register
+            if (refill) begin
+                out_valid <= 1'b1;
+                out_last <= ring_head[64];
+                out_data <= ring_head[63:0];
+            end else if (bypass) begin
+                out_valid <= 1'b1;
+                out_last <= hold_last;
+                out_data <= hold_data;
+            end else if (pop) begin
+                out_valid <= 1'b0;
+                out_last <= 1'b0;
+            end
+
+            // ring pointers
+            if (refill)
+                ring_read <= ring_read_next;
+            if (ring_push)
+                ring_write <= ring_write_next;
+            if (ring_push & ~refill)
+                ring_count <= ring_count + 4'd1;
+            else if (refill & ~ring_push)
+                ring_count <= ring_count - 4'd1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (report_valid & ~drop_new)
+            hold_data <= report_data;
+
+        if (ring_push)
+            ring[ring_write] <= {hold_last, hold_data};
+    end
+
+    assign m_axis_tdata = out_data;
+    assign m_axis_tvalid = out_valid;
+    assign m_axis_tlast = out_last;
+    assign ev_report_dropped = dropped;
 
 endmodule

@@ -1,0 +1,59 @@
+// Parabolic offset along one axis, from an iterative restoring division.
+module prach_merge_divider (
+    input  wire        clk,
+    input  wire        load,
+    input  wire        step,
+    input  wire [31:0] center,
+    input  wire [31:0] lower,
+    input  wire [31:0] upper,
+    output wire [5:0]  offset
+);
+
+    reg [32:0] remainder;
+    reg [32:0] divisor;
+    reg [2:0]  quotient;
+    reg        sixteen;
+    reg        zero;
+    reg        negative;
+
+    // operands
+    wire [32:0] denominator = {center, 1'b0} - {1'b0, lower} - {1'b0, upper};
+    wire [32:0] rise = {1'b0, upper} - {1'b0, lower};
+    wire [31:0] fall = lower - upper;
+    wire        falling = rise[32];
+    wire [31:0] numerator = falling ? fall : rise[31:0];
+    wire        lower_equal = center == lower;
+    wire        upper_equal = center == upper;
+
+    // restoring step
+    wire [33:0] shifted = {remainder, 1'b0};
+    wire [33:0] trial = shifted - {1'b0, divisor};
+    wire        fits = shifted[33] | ~trial[33];
+
+    // For a detection the numerator never exceeds the denominator, so the
+    // first quotient bit is set exactly when they are equal, which is when
+    // one neighbor equals the center. We take that bit from the two equality
+    // tests and run only the four subtract steps, one window per four cycles.
+    always @(posedge clk) begin
+        if (load) begin
+            remainder <= {1'b0, numerator};
+            divisor <= denominator;
+            quotient <= 3'd0;
+            sixteen <= lower_equal ^ upper_equal;
+            zero <= lower_equal & upper_equal;
+            negative <= falling;
+        end else if (step) begin
+            remainder <= fits ? trial[32:0] : shifted[32:0];
+            quotient <= {quotient[1:0], fits};
+        end
+    end
+
+    // last quotient bit straight into the offset
+    wire [5:0] magnitude_clear = sixteen ? 6'd16 : {2'b00, quotient, 1'b0};
+    wire [5:0] magnitude_set = sixteen ? 6'd16 : {2'b00, quotient, 1'b1};
+    wire [5:0] offset_clear = negative ? 6'd0 - magnitude_clear : magnitude_clear;
+    wire [5:0] offset_set = negative ? 6'd0 - magnitude_set : magnitude_set;
+
+    assign offset = zero ? 6'd0 : (fits ? offset_set : offset_clear);
+
+endmodule
