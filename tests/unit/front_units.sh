@@ -1,0 +1,40 @@
+#!/bin/sh
+# Unit benches of the ingress, spatial, accumulator and beam store
+set -e
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../.." && pwd)
+build=${1:-${TMPDIR:-/tmp}/prach_front_units}
+mkdir -p "$build"
+
+PYTHONDONTWRITEBYTECODE=1 python3 "$here/front_vectors.py" "$build/vectors"
+
+bench() {
+    name=$1
+    top=$2
+    shift 2
+    verilator --binary --timing -j 2 --top-module "$top" -Mdir "$build/$name" -o "$name" "$@" \
+        > "$build/$name.build.log" 2>&1 || { cat "$build/$name.build.log"; exit 1; }
+}
+
+cd "$root"
+bench ingress prach_ingress_tb tests/unit/prach_ingress_tb.sv rtl/prach_ingress.v
+bench spatial8 prach_spatial_tb -GSPATIAL_MACS=8 tests/unit/prach_spatial_tb.sv rtl/prach_ingress.v rtl/prach_spatial.v
+bench spatial4 prach_spatial_tb -GSPATIAL_MACS=4 tests/unit/prach_spatial_tb.sv rtl/prach_ingress.v rtl/prach_spatial.v
+bench beam_store prach_beam_store_tb tests/unit/prach_beam_store_tb.sv rtl/prach_beam_store.v rtl/sram_256x256.v \
+    tests/models/fakeram7_256x256.v
+bench accumulator prach_accumulator_tb tests/unit/prach_accumulator_tb.sv rtl/prach_accumulator.v \
+    rtl/prach_beam_store.v rtl/sram_256x256.v tests/models/fakeram7_256x256.v
+
+# each bench exits non-zero when a check fails
+passed=0
+failed=0
+for name in ingress spatial8 spatial4 beam_store accumulator; do
+    if (cd "$build" && "./$name/$name" +vectors="$build/vectors"); then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+    fi
+done
+echo "front units: $passed passed, $failed failed"
+test "$failed" -eq 0
