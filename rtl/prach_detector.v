@@ -1,3 +1,9 @@
+// Window peaks of each correlator frame. Each output sample's energy
+// I^2 + Q^2 takes two multiplier stages, and every window compares it with
+// its running peak. Samples arrive in bit-reversed lag order, so the compare
+// puts the inverted offset below the energy: the larger energy wins and, among
+// equal energies, the smaller offset. At the frame's last sample the peaks
+// move to the held outputs and the running peaks restart from zero.
 module prach_detector (
     input  wire         clk,
     input  wire         rst,
@@ -10,12 +16,151 @@ module prach_detector (
     input  wire [1:0]   ifft_root,
     input  wire [5:0]   ifft_beam,
     input  wire         ifft_last_frame,
-    output wire         det_valid,
+    output reg          det_valid,
     output wire [511:0] det_energy,
     output wire [127:0] det_lag,
-    output wire [1:0]   det_root,
-    output wire [5:0]   det_beam,
-    output wire         det_last
+    output reg  [1:0]   det_root,
+    output reg  [5:0]   det_beam,
+    output reg          det_last
 );
+
+    // energy, first stage: Booth rows of both squares in carry-save form
+    wire [32:0] square_sum;
+    wire [32:0] square_carry;
+
+    prach_correlator_dot #(
+        .NEGATE (0),
+        .OFFSET (33'd0)
+    ) u_square (
+        .x0    (ifft_data[15:0]),
+        .y0    (ifft_data[15:0]),
+        .x1    (ifft_data[31:16]),
+        .y1    (ifft_data[31:16]),
+        .sum   (square_sum),
+        .carry (square_carry)
+    );
+
+    // the carry-save tree leaves the two lowest carry bits at zero
+    reg [32:0] square_sum_1;
+    reg [32:2] square_carry_1;
+    reg        valid_1;
+    reg        end_1;
+    reg [7:0]  lag_1;
+    reg [8:0]  tags_1;
+
+    always @(posedge clk) begin
+        square_sum_1   <= square_sum;
+        square_carry_1 <= square_carry[32:2];
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            valid_1 <= 1'b0;
+            end_1   <= 1'b0;
+        end else begin
+            valid_1 <= ifft_valid;
+            end_1   <= ifft_valid && (ifft_position == 8'd255);
+        end
+    end
+
+    integer bit_index;
+
+    always @(posedge clk) begin
+        for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1)
+            lag_1[bit_index] <= ifft_position[7 - bit_index];
+        tags_1 <= {ifft_last_frame, ifft_root, ifft_beam};
+    end
+
+    // energy, second stage; I^2 + Q^2 is at most 2^31, so 32 bits hold it
+    wire [32:0] square_total = square_sum_1 + {square_carry_1, 2'b00};
+
+    reg [31:0] energy_2;
+    reg        valid_2;
+    reg        end_2;
+    reg [8:0]  tags_2;
+
+    always @(posedge clk) begin
+        energy_2 <= square_total[31:0];
+        tags_2   <= tags_1;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            valid_2 <= 1'b0;
+            end_2   <= 1'b0;
+        end else begin
+            valid_2 <= valid_1;
+            end_2   <= end_1;
+        end
+    end
+
+    // windows
+    genvar w;
+
+    generate
+        for (w = 0; w < 16; w = w + 1) begin : g_window
+            wire [7:0] start     = cfg_window_start[8*w+7:8*w];
+            wire [7:0] offset    = lag_1 - start;
+            wire       used      = (cfg_windows > w);
+            wire       in_window = used && ({1'b0, offset} < cfg_window_length);
+
+            reg [7:0] offset_2;
+            reg       in_window_2;
+
+            always @(posedge clk) begin
+                offset_2    <= offset;
+                in_window_2 <= in_window;
+            end
+
+            // running peak
+            reg [31:0] peak;
+            reg [7:0]  peak_offset;
+
+            wire better = in_window_2 && ({energy_2, ~offset_2} > {peak, ~peak_offset});
+
+            wire [31:0] next_peak   = better ? energy_2 : peak;
+            wire [7:0]  next_offset = better ? offset_2 : peak_offset;
+
+            always @(posedge clk) begin
+                if (rst || (valid_2 && end_2)) begin
+                    peak        <= 32'd0;
+                    peak_offset <= 8'd0;
+                end else if (valid_2 && better) begin
+                    peak        <= energy_2;
+                    peak_offset <= offset_2;
+                end
+            end
+
+            // held result
+            reg [31:0] held_peak;
+            reg [7:0]  held_offset;
+
+            always @(posedge clk) begin
+                if (valid_2 && end_2) begin
+                    held_peak   <= next_peak;
+                    held_offset <= next_offset;
+                end
+            end
+
+            assign det_energy[32*w+31:32*w] = held_peak;
+            assign det_lag[8*w+7:8*w]       = held_offset;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (rst) begin
+            det_valid <= 1'b0;
+            det_root  <= 2'd0;
+            det_beam  <= 6'd0;
+            det_last  <= 1'b0;
+        end else begin
+            det_valid <= valid_2 && end_2;
+            if (valid_2 && end_2) begin
+                det_last <= tags_2[8];
+                det_root <= tags_2[7:6];
+                det_beam <= tags_2[5:0];
+            end
+        end
+    end
 
 endmodule
