@@ -3,7 +3,7 @@
 // into report words during the drain. The AHB-Lite slave and its side of the
 // crossings run on hclk, everything else on clk.
 module prach #(
-    parameter SPATIAL_MACS = 8
+    parameter SPATIAL_MACS = 4
 ) (
     input  wire        clk,
     input  wire        rst_n,

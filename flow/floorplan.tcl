@@ -1,0 +1,346 @@
+# Floorplan: outline, macros, keep-outs, pins and taps
+source flow/setup.tcl
+
+read_verilog $::env(NETLIST)
+link_design prach
+read_sdc constraints/prach_func.sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc snap {value step} {
+    expr {floor($value / $step + 1e-9) * $step}
+}
+
+proc area_of {insts} {
+    set total 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set total [expr {$total + [$master getWidth] * [$master getHeight]}]
+    }
+    expr {$total / $::dbu / $::dbu}
+}
+
+# cell and macro area
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    } else {
+        lappend cells $inst
+    }
+}
+set cell_area [area_of $cells]
+set macro_area [area_of $macros]
+
+# The netlist is flat and only registers and macros carry their unit's
+# name, so every other cell goes to the unit of the first registers that
+# it feeds, walking back from them level by level.
+set owner [dict create]
+set front {}
+foreach inst [$block getInsts] {
+    if {[string match u_* [$inst getName]]} {
+        dict set owner [$inst getName] [$inst getName]
+        lappend front $inst
+    }
+}
+while {[llength $front]} {
+    set next {}
+    foreach inst $front {
+        set name [dict get $owner [$inst getName]]
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm getIoType] ne "INPUT" || $net eq "NULL"} {
+                continue
+            }
+            foreach driver [$net getITerms] {
+                set source [$driver getInst]
+                if {[$driver getIoType] eq "OUTPUT" && ![dict exists $owner [$source getName]]} {
+                    dict set owner [$source getName] $name
+                    lappend next $source
+                }
+            }
+        }
+    }
+    set front $next
+}
+
+proc zone_cells {zone} {
+    set found {}
+    foreach inst $::cells {
+        set name [$inst getName]
+        if {![dict exists $::owner $name]} {
+            continue
+        }
+        foreach unit [dict get $::zone_units $zone] {
+            if {[string match $unit.* [dict get $::owner $name]]} {
+                lappend found $inst
+                break
+            }
+        }
+    }
+    return $found
+}
+
+# Outline at the starting utilization, 3:1, in pairs of rows and in steps
+# of 0.432 um, where the sites (0.054) meet the M5 tracks (0.048)
+set grid_x 0.432
+set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
+set die_height [expr {round(sqrt($core_area / $aspect_ratio) / (2 * $row_height)) * 2 * $row_height}]
+set die_width [expr {round($core_area / $die_height / $grid_x) * $grid_x}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
+source $platform/openRoad/make_tracks.tcl
+
+# macros by role
+proc find_macros {master_name {prefix *}} {
+    set found {}
+    foreach inst $::macros {
+        if {[[$inst getMaster] getName] eq $master_name && [string match $prefix [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found
+}
+
+set banks [find_macros fakeram7_256x256]
+set root_store [find_macros fakeram_256x128 u_root_store.*]
+set peak_store [find_macros fakeram_256x128 u_merge.*]
+set delay_long [find_macros fakeregfile_128x64]
+set delay_short [find_macros fakeregfile_64x64]
+set found [lmap group {banks root_store peak_store delay_long delay_short} { llength [set $group] }]
+if {$found ne {5 1 1 1 1}} {
+    error "expected 5 banks, a root store, a peak store and two delay lines, found $found"
+}
+
+proc size_of {inst} {
+    set master [$inst getMaster]
+    list [expr {[$master getWidth] / double($::dbu)}] [expr {[$master getHeight] / double($::dbu)}]
+}
+
+proc place {inst x y orientation} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+}
+
+# zone widths from the cell area of their units
+foreach zone {A B C D} {
+    set zone_members($zone) [zone_cells $zone]
+    set zone_area($zone) [area_of $zone_members($zone)]
+}
+set zone_a [snap [expr {max($zone_a_least, $zone_area(A) / ($die_height * $zone_density))}] $grid_x]
+set zone_b [snap [expr {$zone_area(B) / ($die_height * $zone_density)}] $grid_x]
+
+# Zone C: banks flush with the south edge in mirrored pairs, each pair's
+# pins facing one channel. Bank 4 faces a channel of its own, which the
+# back of the root store closes.
+set bank_width [lindex [size_of [lindex $banks 0]] 0]
+set bank_height [lindex [size_of [lindex $banks 0]] 1]
+set x [expr {$zone_a + $zone_b}]
+set channels {}
+foreach {first second} $banks {
+    place $first $x 0 MY
+    set x [expr {$x + $bank_width}]
+    lappend channels [list $x [expr {$x + $channel_width}]]
+    set x [expr {$x + $channel_width}]
+    if {$second ne ""} {
+        place $second $x 0 R0
+        set x [expr {$x + $bank_width}]
+    }
+}
+set zone_d [expr {$die_width - $x}]
+
+# Zone D: root store behind the last channel and peak store at the east
+# edge, pins facing the correlator and merge logic between them. The IFFT
+# delay lines stand stacked at the north edge in the middle.
+set root_width [lindex [size_of $root_store] 0]
+place $root_store $x 0 MY
+set root_end [expr {$x + $root_width}]
+set peak_x [snap [expr {$die_width - [lindex [size_of $peak_store] 0]}] $site_width]
+place $peak_store $peak_x 0 R0
+
+set long_height [lindex [size_of $delay_long] 1]
+set short_height [lindex [size_of $delay_short] 1]
+set delay_x [snap [expr {($root_end + $peak_x) / 2.0}] $grid_x]
+set long_y [snap [expr {$die_height - $long_height}] 0.048]
+set short_y [snap [expr {$long_y - $short_height}] 0.048]
+place $delay_long $delay_x $long_y R0
+place $delay_short $delay_x $short_y R0
+
+# A fence keeps out every other cell, buffers and clock tree too, so only
+# the small zone of the bus side and its crossings gets one. It holds them
+# next to their pins, which the wires to the compute side would pull east.
+set channel_top [expr {$bank_height + $macro_halo}]
+set zone_c_end [lindex $channels end 1]
+set zone_boxes [dict create \
+    A [list 0 0 $zone_a $die_height] \
+    B [list $zone_a 0 [expr {$zone_a + $zone_b}] $die_height] \
+    C [list [expr {$zone_a + $zone_b}] $channel_top $zone_c_end $die_height] \
+    D [list $zone_c_end 0 $die_width $die_height]]
+foreach zone $fenced_zones {
+    set box [dict get $zone_boxes $zone]
+    set region [odb::dbRegion_create $block zone_$zone]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $box { expr {round($value * $dbu)} }]
+    set group [odb::dbGroup_create $region zone_$zone]
+    foreach inst $zone_members($zone) {
+        $group addInst $inst
+    }
+}
+
+# A keep-out loses its rows too, so that no tap or end cap stands in it.
+set keep_outs {}
+proc keep_out {x0 y0 x1 y1} {
+    if {[list $x0 $y0 $x1 $y1] in $::keep_outs} {
+        return
+    }
+    lappend ::keep_outs [list $x0 $y0 $x1 $y1]
+    create_blockage -region [list $x0 $y0 $x1 $y1]
+    set dbu $::dbu
+    foreach row [$::block getRows] {
+        set box [$row getBBox]
+        if {[$box yMin] >= $y1 * $dbu || [$box yMax] <= $y0 * $dbu ||
+            [$box xMin] >= $x1 * $dbu || [$box xMax] <= $x0 * $dbu} {
+            continue
+        }
+        lassign [$row getOrigin] origin_x origin_y
+        set step [$row getSpacing]
+        set count [$row getSiteCount]
+        set west_count [expr {max(0, int(floor(($x0 * $dbu - $origin_x) / $step)))}]
+        set east_start [expr {min($count, int(ceil(($x1 * $dbu - $origin_x) / $step)))}]
+        set name [$row getName]
+        set site [$row getSite]
+        set orient [$row getOrient]
+        odb::dbRow_destroy $row
+        if {$west_count > 0} {
+            odb::dbRow_create $::block ${name}_w $site $origin_x $origin_y $orient HORIZONTAL $west_count $step
+        }
+        if {$east_start < $count} {
+            odb::dbRow_create $::block ${name}_e $site [expr {$origin_x + $east_start * $step}] $origin_y \
+                $orient HORIZONTAL [expr {$count - $east_start}] $step
+        }
+    }
+}
+
+# Pin channels are for routing only. Their mouths get a soft keep-out so
+# that global placement leaves room for the wires coming out.
+foreach channel $channels {
+    lassign $channel left right
+    keep_out $left 0 $right $channel_top
+    create_blockage -soft -region [list $left $channel_top $right [expr {$channel_top + $mouth_depth}]]
+}
+
+# Rows in a gap under 14 um get no tap, so every such gap between a macro
+# and a neighbour or the die edge is blocked too.
+proc boxes_of {insts} {
+    lmap inst $insts {
+        set box [$inst getBBox]
+        lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {$value / double($::dbu)} }
+    }
+}
+set macro_boxes [boxes_of $macros]
+foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    set east $die_width
+    set north $die_height
+    foreach other $macro_boxes {
+        lassign $other ox0 oy0 ox1 oy1
+        if {$oy0 < $y1 && $oy1 > $y0 && $ox0 >= $x1} { set east [expr {min($east, $ox0)}] }
+        if {$ox0 < $x1 && $ox1 > $x0 && $oy0 >= $y1} { set north [expr {min($north, $oy0)}] }
+    }
+    foreach channel $channels {
+        if {[lindex $channel 0] >= $x1 - 1e-6} { set east [expr {min($east, [lindex $channel 0])}] }
+    }
+    if {$east - $x1 > 1e-6 && $east - $x1 < $narrow_gap} {
+        keep_out $x1 $y0 $east $y1
+    }
+    if {$north - $y1 > 1e-6 && $north - $y1 < $narrow_gap} {
+        keep_out $x0 $y1 $x1 $north
+    }
+    set west 0.0
+    set south 0.0
+    foreach other $macro_boxes {
+        lassign $other ox0 oy0 ox1 oy1
+        if {$oy0 < $y1 && $oy1 > $y0 && $ox1 <= $x0} { set west [expr {max($west, $ox1)}] }
+        if {$ox0 < $x1 && $ox1 > $x0 && $oy1 <= $y0} { set south [expr {max($south, $oy1)}] }
+    }
+    if {$x0 - $west > 1e-6 && $x0 - $west < $narrow_gap} {
+        keep_out $west $y0 $x0 $y1
+    }
+    if {$y0 - $south > 1e-6 && $y0 - $south < $narrow_gap} {
+        keep_out $x0 $south $x1 $y0
+    }
+}
+
+# pins: ingress north over zone B, reports south between the zone D
+# macros, everything else west
+proc port_names {patterns} {
+    lsort -dictionary [lmap port [get_ports $patterns] { get_full_name $port }]
+}
+set north_names [port_names $north_pins]
+set south_names [port_names $south_pins]
+set west_names {}
+foreach name [port_names *] {
+    if {$name ni $north_names && $name ni $south_names} {
+        lappend west_names $name
+    }
+}
+set_io_pin_constraint -pin_names $north_names -region top:[expr {$zone_a + 2.0}]-[expr {$zone_a + $zone_b - 2.0}]
+set_io_pin_constraint -pin_names $south_names -region bottom:[expr {$root_end + $macro_halo + 2.0}]-[expr {$peak_x - $macro_halo - 2.0}]
+set_io_pin_constraint -pin_names $west_names -region left:*
+place_pins -hor_layers $pin_layer_west -ver_layers $pin_layer_north_south -corner_avoidance 2
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# sizes for the integration notes
+set unit_cells [dict create]
+set unit_area [dict create]
+foreach inst $cells {
+    set name [$inst getName]
+    set unit [expr {[dict exists $owner $name] ? [lindex [split [dict get $owner $name] .] 0] : "other"}]
+    if {![dict exists $unit_cells $unit]} {
+        dict set unit_cells $unit 0
+        dict set unit_area $unit 0.0
+    }
+    dict incr unit_cells $unit
+    dict set unit_area $unit [expr {[dict get $unit_area $unit] + [area_of [list $inst]]}]
+}
+set report [open $::env(REPORT_DIR)/floorplan.txt w]
+foreach unit [lsort [dict keys $unit_cells]] {
+    puts $report [format "unit %s cells %d area_um2 %.1f" $unit [dict get $unit_cells $unit] [dict get $unit_area $unit]]
+}
+puts $report [format "die_um %.3f %.3f" $die_width $die_height]
+puts $report [format "cell_area_um2 %.1f" $cell_area]
+puts $report [format "macro_area_um2 %.1f" $macro_area]
+puts $report [format "start_utilization %.3f" [expr {($cell_area + $macro_area) / ($die_width * $die_height)}]]
+puts $report [format "zones_um %.1f %.1f %.1f %.1f" $zone_a $zone_b [expr {$die_width - $zone_a - $zone_b - $zone_d}] $zone_d]
+dict for {zone box} $zone_boxes {
+    lassign $box x0 y0 x1 y1
+    set free [expr {($x1 - $x0) * ($y1 - $y0)}]
+    foreach inst $macros {
+        set macro_box [$inst getBBox]
+        set overlap_x [expr {min($x1, [$macro_box xMax] / $dbu) - max($x0, [$macro_box xMin] / $dbu)}]
+        set overlap_y [expr {min($y1, [$macro_box yMax] / $dbu) - max($y0, [$macro_box yMin] / $dbu)}]
+        if {$overlap_x > 0 && $overlap_y > 0} {
+            set free [expr {$free - $overlap_x * $overlap_y}]
+        }
+    }
+    puts $report [format "zone %s cells_um2 %.1f free_um2 %.1f density %.3f" $zone $zone_area($zone) $free \
+        [expr {$zone_area($zone) / $free}]]
+}
+foreach channel $channels {
+    puts $report [format "channel_um %.3f %.3f" {*}$channel]
+}
+foreach inst $macros {
+    set box [$inst getBBox]
+    puts $report [format "macro %s %s %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [$inst getOrient]]
+}
+close $report
+
+write_db $::env(DB_OUT)
+write_def $::env(DEF_OUT)

@@ -1,0 +1,56 @@
+# Layout settings of prach, by stage
+
+# floorplan
+set core_utilization 0.54
+set aspect_ratio 3.0
+set row_height 0.270
+set site_width 0.054
+set macro_halo 2.0
+set channel_width 16.0
+set narrow_gap 14.0
+set mouth_depth 8.0
+set tap_distance 25
+set tap_cell TAPCELL_ASAP7_75t_R
+
+# Zones from west to east, each with the units placed in it. Zones A and
+# B are sized at this density of their own cells. Zone A is never narrower
+# than the buffers of its 100 west pins need.
+set zone_units {
+    A {u_registers}
+    B {u_ingress u_spatial u_accumulator u_sequencer}
+    C {u_beam_store}
+    D {u_root_store u_correlator u_detector u_merge u_report}
+}
+set zone_density 0.55
+set zone_a_least 10.0
+set fenced_zones {A}
+
+# pins
+set pin_layer_west M4
+set pin_layer_north_south M5
+set north_pins {s_axis_*}
+set south_pins {m_axis_*}
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+
+# power grid
+set grid_pin_layer M9
+set rail_width 0.018
+set m5_strap {0.120 0.072 5.40 0.300}
+set m6_strap {0.288 0.096 5.40 0.513}
+set m7_strap {0.544 0.320 10.80 1.000}
+set m8_strap {1.600 2.000 21.60 2.000}
+set m9_strap {1.600 2.000 21.60 2.000}
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# scan
+set scan_chains 8
+set scan_clk_chains 7
+set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# placement
+set place_density 0.62
