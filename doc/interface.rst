@@ -81,10 +81,13 @@ Register map
 Every access is a 32-bit word access. A transfer with ``ahb_hsize`` other
 than 2, to an address that is not listed, or that writes a read-only register
 or an out-of-range value gets a two-cycle ERROR response and changes nothing.
-Local registers answer with no wait state. Register-port accesses (roots,
-status and counters) are carried out on the compute side and answer after wait
-states, typically 12 to 20 ``hclk`` cycles, and up to about 90 while a root
-access waits for the zero-pad cycles of a frame.
+Local registers answer with no wait state, except writes of ``CONFIG`` and
+``WINDOW_LENGTH``, which take one: ``ahb_hwdata`` arrives 1.1 ns into the data
+phase, too late to choose between OKAY and ERROR in the same cycle.
+Register-port accesses (roots, status, counters and ``COMMIT``) are carried
+out on the compute side and answer after wait states, 7 to 14 ``hclk`` cycles
+for a root access when the root store is free, up to about 80 while a root
+access waits for the zero-pad cycles of a frame, and 5 to 9 for a commit.
 
 ==============  ============================  ======  =========  ==============================
 address         name                          access  reset      description
@@ -99,9 +102,11 @@ address         name                          access  reset      description
 0xC10 to 0xC1C  ``WINDOW_START[i]``           rw      0          start lags of windows
                                                                  ``4i`` to ``4i + 3``, 8 bits
                                                                  each, lowest window in 7:0
-0xC20           ``COMMIT``                    wo               writing 1 in bit 0 commits the
-                                                                 staging set (wait states)
-0xC24           ``CONTROL``                   ro               bit 0 ``READY``: the compute
+0xC20           ``COMMIT``                    rw      0          writing 1 commits the staging
+                                                                 set (wait states); 0 does
+                                                                 nothing; other values are an
+                                                                 ERROR; reads 0
+0xC24           ``CONTROL``                   ro      0          bit 0 ``READY``: the compute
                                                                  side is out of reset and its
                                                                  reset flag acknowledged
 0xD00           ``STATE``                     ro      0          1:0 state (0 ``IDLE``, 1
@@ -146,7 +151,9 @@ AHB-Lite responses
   that is waiting when the compute side's reset begins.
 - After ``hresetn`` the first register-port access waits, with wait states,
   until an access that the compute side accepted before the reset has
-  finished.
+  finished. ``READY`` reads 0 in the first two ``hclk`` cycles after the
+  release, while the synchronizers settle, and a register-port access in
+  those cycles waits instead of getting ERROR.
 
 Where requests meet
 -------------------
@@ -177,6 +184,15 @@ counter read against its increment        the read returns the value before or a
                                           in the same cycle leaves 0
 ``rst_n`` against a waiting access        ERROR response
 ``hresetn`` against an accepted access    the access completes on the compute side; the next access
-                                          waits for it
+                                          waits for it. A request that the compute side took within
+                                          about three ``clk`` cycles before ``hresetn`` is still
+                                          carried out (a root write, for example), although the bus
+                                          transfer was cut
+``rst_n`` right after an acknowledge      the access can end OKAY on the bus while the compute side
+                                          resets; after a ``COMMIT`` that ends so, the committed set
+                                          is back at its reset values
+``occasion_start`` against ``acc_done``   the occasion is abandoned (``ABANDONED``)
+or ``occasion_end`` in the same cycle     in ``ACCUMULATE``; in ``DRAIN`` the start is ignored
+                                          (``STARTS_IGNORED``) and the block returns to ``IDLE``
 two masters                               not possible: AHB-Lite has one master
 ========================================  ================================================================

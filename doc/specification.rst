@@ -393,12 +393,12 @@ Crossings
 crossing                    scheme
 ==========================  ===================================================
 configuration commit        four-phase request and acknowledge. The ``hclk``
-                            side changes its held copy only while the ``clk``
-                            side acknowledges, and the ``clk`` side copies it
-                            when the request falls
+                            side changes its held copy only while the
+                            handshake is idle, and the ``clk`` side copies it
+                            when it takes the request
 register-port access        four-phase request and acknowledge with held
 (roots, status, counters)   address, data and type on ``hclk`` and held read
-                            data on ``clk``, and a busy flag back to ``hclk``
+                            data on ``clk``
 reset flags                 each domain raises a flag in reset and keeps it
                             until the other side has acknowledged it
 ``rst_n``                   ``reset_sync``, then two plain flip-flops
@@ -406,7 +406,11 @@ reset flags                 each domain raises a flag in reset and keeps it
 
 Three flip-flops synchronize into ``clk`` and two into ``hclk``. Held fields
 are not reset. A request or acknowledge is never a toggle, because a reset of
-one side alone would leave toggles unequal.
+one side alone would leave toggles unequal. The compute side holds back its
+acknowledge of the ``hclk`` reset flag until an access that it has already
+taken has finished, so the first access after ``hresetn`` cannot meet an old
+one. The clk-side events are registered on arrival, so a counter counts one
+cycle after its event.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
