@@ -68,7 +68,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=compute_reset",
+      "+test=fabric_reset",
+      "+test=backpressure",
+      "+test=fullscale",
+      "+test=commit_race",
+      "+test=errors",
+      "+test=single",
+      "+test=twelve",
+      "+test=elevation"
     ]
   },
   "spec": "doc/specification.rst",

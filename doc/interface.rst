@@ -81,8 +81,8 @@ Register map
 Every access is a 32-bit word access. A transfer with ``ahb_hsize`` other
 than 2, to an address that is not listed, or that writes a read-only register
 or an out-of-range value gets a two-cycle ERROR response and changes nothing.
-Local registers answer with no wait state, except writes of ``CONFIG`` and
-``WINDOW_LENGTH``, which take one: ``ahb_hwdata`` arrives 1.1 ns into the data
+Local registers answer with no wait state, except word writes of ``CONFIG``
+and ``WINDOW_LENGTH``, which take one: ``ahb_hwdata`` arrives 1.1 ns into the data
 phase, too late to choose between OKAY and ERROR in the same cycle.
 Register-port accesses (roots, status, counters and ``COMMIT``) are carried
 out on the compute side and answer after wait states, 7 to 14 ``hclk`` cycles
@@ -113,19 +113,19 @@ address         name                          access  reset      description
                                                                  ``ARMED``, 2 ``ACCUMULATE``,
                                                                  3 ``DRAIN``), 7:4 repetition,
                                                                  9:8 root being drained
-0xD04           ``OCCASIONS``                 rc      0          counters, 16 bits,
-0xD08           ``DETECTIONS``                rc      0          saturating at 65,535; any write
-0xD0C           ``REPORTS_DROPPED``           rc      0          clears the counter
-0xD10           ``BEATS_DROPPED``             rc      0          (register port)
-0xD14           ``TLAST_ERRORS``              rc      0
-0xD18           ``STARTS_IGNORED``            rc      0
-0xD1C           ``ABANDONED``                 rc      0
-0xD20           ``ROOT_WRITES_IN_DRAIN``      rc      0
+0xD04           ``OCCASIONS``                 rw      0          counters, 16 bits,
+0xD08           ``DETECTIONS``                rw      0          saturating at 65,535; a read
+0xD0C           ``REPORTS_DROPPED``           rw      0          leaves it, any write clears it
+0xD10           ``BEATS_DROPPED``             rw      0          (register port)
+0xD14           ``TLAST_ERRORS``              rw      0
+0xD18           ``STARTS_IGNORED``            rw      0
+0xD1C           ``ABANDONED``                 rw      0
+0xD20           ``ROOT_WRITES_IN_DRAIN``      rw      0
 ==============  ============================  ======  =========  ==============================
 
 ``CONFIG`` fields: 3:0 ``REPETITIONS`` (1 to 12), 6:4 ``SHIFT`` (0 to 7), 10:8
-``ROOTS`` (1 to 4), 20:16 ``WINDOWS`` (1 to 16). Other bits read 0 and must be
-written 0. The reset value gives 1 repetition, shift 1, 1 root and 1 window.
+``ROOTS`` (1 to 4), 20:16 ``WINDOWS`` (1 to 16). Other bits read 0, and a write
+that sets one of them gets ERROR. The reset value gives 1 repetition, shift 1, 1 root and 1 window.
 
 ``DETECTIONS`` counts every detection the merge unit produced, dropped ones
 too. ``STATE`` is read live and is stale by the time the read completes.

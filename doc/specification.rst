@@ -432,6 +432,35 @@ Reset of one domain alone
    The first register-port access after the release waits (wait states) until
    that access has finished and the reset flag has been acknowledged.
 
+Port budgets
+------------
+
+The port budgets of the functional mode are the specification's: 360 ps on
+``s_axis``, 410 ps on ``m_axis``, 1.1 ns on AHB-Lite and ``hresetn`` (on
+``hclk``), and 450 ps on ``occasion_start``, each counted from the mean clock
+arrival at the registers, with minimum delays of 0. The budgets below fill in
+what the limits leave open.
+
+============================  ======  ============  ====================================
+ports                         mode    budget        reason
+============================  ======  ============  ====================================
+``scan_in``, ``scan_out``     func    450 ps        about half the compute period, on the
+                                                    clock of the chain (chain 7 on
+                                                    ``hclk``); ``scan_en`` on both clocks
+every timed port              shift   3.0 ns        the tester drives and samples within
+                                                    3 ns of the 10 ns edge
+``rst_n``                     all     904 ps bound  asynchronous; a maximum delay keeps
+                                                    its wire short
+============================  ======  ============  ====================================
+
+Every port, the clocks included, is driven by an x4 RVT buffer
+(``BUFx4_ASAP7_75t_R``) and loaded with 4 fF. Both neighbors launch and
+capture through a port buffer of the same library, and we take x4 rather
+than the x8 that is allowed, so that no path counts on a strong driver at the
+boundary. The load is such a buffer's input (about 0.6 fF) plus about 20 um
+of wire at 0.17 fF/um across the abutment. In the functional mode
+``scan_en`` is held at 0.
+
 Floorplan
 ---------
 
