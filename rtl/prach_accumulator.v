@@ -116,10 +116,23 @@ module prach_accumulator (
     wire        exit_first = stage_first[DELAY];
     wire [31:0] exit_data  = stage_data[DELAY];
 
-    reg  [255:0] word;
-    wire [31:0]  word_lane = word[32 * exit_lane +: 32];
+    reg [255:0] word;
 
+    // The lane that leaves the delay line next is picked from the word a
+    // cycle early, so that no lane select stands in front of the adders.
+    // A capture or a write of that lane in this cycle goes straight in.
+    wire [2:0]  next_lane = stage_lane[DELAY-1];
     wire [31:0] lane_result;
+    reg  [31:0] word_lane;
+
+    always @(posedge clk) begin
+        if (capture)
+            word_lane <= store_read_data[32 * next_lane +: 32];
+        else if (exit_valid & (exit_lane == next_lane))
+            word_lane <= lane_result;
+        else
+            word_lane <= word[32 * next_lane +: 32];
+    end
 
     assign lane_result[15:0]  = exit_first ? exit_data[15:0] : add_saturate(word_lane[15:0], exit_data[15:0]);
     assign lane_result[31:16] = exit_first ? exit_data[31:16] : add_saturate(word_lane[31:16], exit_data[31:16]);

@@ -1,8 +1,10 @@
 // Five 256x256 banks that hold the accumulated beams, word w in bank w / 256
-// at row w mod 256. Each bank has its own request registers in front of the
-// macro and its own output register behind it, so that only the five-way
-// bank select crosses the strip. The accumulator and the correlator share
-// the banks; they are never active together, and the correlator wins if so.
+// at row w mod 256. The banks that share a pin channel share the row and
+// write data registers in front of their macros and one output register
+// behind them. The next cycle selects the accumulator's word and the
+// correlator's entry from the output registers into two separate registers,
+// each placed by its own consumer. The accumulator and the correlator are
+// never active together, and the correlator wins if they are.
 module prach_beam_store (
     input  wire         clk,
     input  wire         rst,
@@ -26,52 +28,50 @@ module prach_beam_store (
     wire [2:0]  entry   = corr_read ? corr_entry : 3'd0;
     wire [2:0]  bank    = address[10:8];
 
-    // bank select, carried to the output stage
-    reg [2:0] bank_macro;
-    reg [2:0] bank_output;
-    reg [2:0] bank_select;
-
-    always @(posedge clk) begin
-        if (rst) begin
-            bank_macro  <= 3'd0;
-            bank_output <= 3'd0;
-            bank_select <= 3'd0;
-        end else begin
-            bank_macro  <= bank;
-            bank_output <= bank_macro;
-            bank_select <= bank_output;
-        end
-    end
-
-    wire [255:0] bank_data [0:BANKS-1];
-
     genvar b;
+    genvar c;
+    genvar g;
+    genvar e;
+
+    // Banks 0 and 1, and banks 2 and 3, face one pin channel each. Row and
+    // write data are the same for every bank, so the banks of a channel
+    // share one register of each at the channel.
+    wire [7:0]   channel_row  [0:2];
+    wire [255:0] channel_data [0:2];
+
+    generate
+        for (c = 0; c < 3; c = c + 1) begin : channels
+            reg [7:0]   row_q;
+            reg [255:0] data_q;
+
+            always @(posedge clk) begin
+                row_q  <= address[7:0];
+                data_q <= acc_write_data;
+            end
+
+            assign channel_row[c]  = row_q;
+            assign channel_data[c] = data_q;
+        end
+    endgenerate
+
+    wire [255:0] bank_word [0:BANKS-1];
+
     generate
         for (b = 0; b < BANKS; b = b + 1) begin : banks
             localparam [2:0] BANK = b;
 
-            // request registers in the bank's band
-            reg         enable_q;
-            reg         write_q;
-            reg [7:0]   row_q;
-            reg [255:0] data_q;
-            reg [2:0]   entry_q;
+            // enables in the bank's band
+            reg enable_q;
+            reg write_q;
 
             always @(posedge clk) begin
                 if (rst) begin
                     enable_q <= 1'b0;
                     write_q  <= 1'b0;
-                    entry_q  <= 3'd0;
                 end else begin
                     enable_q <= request & (bank == BANK);
                     write_q  <= write & (bank == BANK);
-                    entry_q  <= entry;
                 end
-            end
-
-            always @(posedge clk) begin
-                row_q  <= address[7:0];
-                data_q <= acc_write_data;
             end
 
             wire [255:0] read_data;
@@ -80,45 +80,83 @@ module prach_beam_store (
                 .clk        (clk),
                 .enable     (enable_q),
                 .write      (write_q),
-                .address    (row_q),
-                .write_data (data_q),
+                .address    (channel_row[b / 2]),
+                .write_data (channel_data[b / 2]),
                 .read_data  (read_data)
             );
 
-            // output register beside the macro; a correlator read puts its
-            // entry into the low 32 bits, an accumulator read takes entry 0
-            reg [2:0]   entry_macro;
-            reg [255:0] output_q;
+            // A bank that was not enabled in the previous cycle drives zeros,
+            // so that the banks combine with plain ORs. The flag is kept in
+            // sixteen copies, one for each group of 16 adjacent pins, so that
+            // each copy sits beside the gates that it drives.
+            reg  [15:0]  access_macro;
+            wire [255:0] read_gated;
 
             always @(posedge clk) begin
                 if (rst)
-                    entry_macro <= 3'd0;
+                    access_macro <= 16'd0;
                 else
-                    entry_macro <= entry_q;
+                    access_macro <= {16{enable_q}};
             end
 
-            always @(posedge clk) begin
-                output_q <= {read_data[255:32], read_data[32 * entry_macro +: 32]};
+            for (g = 0; g < 16; g = g + 1) begin : groups
+                assign read_gated[16 * g +: 16] = read_data[16 * g +: 16] & {16{access_macro[g]}};
             end
 
-            assign bank_data[b] = output_q;
+            assign bank_word[b] = read_gated;
         end
     endgenerate
 
-    // five-way bank select
-    reg [255:0] select_q;
+    // entry of the request, carried to the output stage
+    reg [2:0] entry_request;
+    reg [2:0] entry_macro;
+    reg [7:0] entry_output;
 
     always @(posedge clk) begin
-        case (bank_select)
-            3'd0:    select_q <= bank_data[0];
-            3'd1:    select_q <= bank_data[1];
-            3'd2:    select_q <= bank_data[2];
-            3'd3:    select_q <= bank_data[3];
-            default: select_q <= bank_data[4];
-        endcase
+        if (rst) begin
+            entry_request <= 3'd0;
+            entry_macro   <= 3'd0;
+            entry_output  <= 8'd0;
+        end else begin
+            entry_request <= entry;
+            entry_macro   <= entry_request;
+            entry_output  <= 8'd1 << entry_macro;
+        end
     end
 
-    assign acc_read_data  = select_q;
-    assign corr_read_data = select_q[31:0];
+    // output registers behind the macros, one for each channel
+    reg [255:0] channel_word_0;
+    reg [255:0] channel_word_1;
+    reg [255:0] channel_word_2;
+
+    always @(posedge clk) begin
+        channel_word_0 <= bank_word[0] | bank_word[1];
+        channel_word_1 <= bank_word[2] | bank_word[3];
+        channel_word_2 <= bank_word[4];
+    end
+
+    // Both ports take the word from one select of the channel registers,
+    // and each has its own output register.
+    wire [255:0] word = channel_word_0 | channel_word_1 | channel_word_2;
+
+    wire [31:0] entry_masked [0:7];
+
+    generate
+        for (e = 0; e < 8; e = e + 1) begin : entries
+            assign entry_masked[e] = word[32 * e +: 32] & {32{entry_output[e]}};
+        end
+    endgenerate
+
+    reg [255:0] acc_select;
+    reg [31:0]  corr_select;
+
+    always @(posedge clk) begin
+        acc_select  <= word;
+        corr_select <= entry_masked[0] | entry_masked[1] | entry_masked[2] | entry_masked[3] |
+                       entry_masked[4] | entry_masked[5] | entry_masked[6] | entry_masked[7];
+    end
+
+    assign acc_read_data  = acc_select;
+    assign corr_read_data = corr_select;
 
 endmodule

@@ -124,10 +124,10 @@ module prach_correlator (
             root_port_free <= 1'b1;
     end
 
-    // returned data, 4 cycles behind the request
+    // returned data, 4 cycles behind the request; the multiplier registers
+    // the root itself
     reg [READ_LATENCY:0] returning;
     reg [31:0]           beam_value;
-    reg [31:0]           root_value;
 
     always @(posedge clk) begin
         if (rst)
@@ -138,7 +138,6 @@ module prach_correlator (
 
     always @(posedge clk) begin
         beam_value <= store_read_data;
-        root_value <= root_read_data;
     end
 
     // beam times conjugate root; pad and idle samples are forced to zero
@@ -148,11 +147,11 @@ module prach_correlator (
         .CONJUGATE (1),
         .CLEAR     (1)
     ) u_product (
-        .clk         (clk),
-        .clear       (!returning[READ_LATENCY]),
-        .data        (beam_value),
-        .coefficient (root_value),
-        .product     (product)
+        .clk              (clk),
+        .clear            (!returning[READ_LATENCY]),
+        .data             (beam_value),
+        .next_coefficient (root_read_data),
+        .product          (product)
     );
 
     // inverse transform

@@ -1,16 +1,17 @@
 // Two signed 16 x 16 products and a constant, summed in carry-save form:
 // sum + carry = x0 y0 + x1 y1 + OFFSET modulo 2^33, or x0 y0 - x1 y1 + OFFSET
-// with NEGATE set. Each product gives eight radix-4 Booth rows, and a tree
-// of carry-save adders takes the rows down to two vectors, so the carry
+// with NEGATE set. The y operands come as radix-4 Booth digits, so that a
+// caller can encode them a cycle early. Each product gives eight rows, and a
+// tree of carry-save adders takes the rows down to two vectors, so the carry
 // chain is left for the next pipeline stage.
 module prach_correlator_dot #(
     parameter        NEGATE = 0,
     parameter [32:0] OFFSET = 33'd0
 ) (
     input  wire [15:0] x0,
-    input  wire [15:0] y0,
+    input  wire [23:0] y0_code,
     input  wire [15:0] x1,
-    input  wire [15:0] y1,
+    input  wire [23:0] y1_code,
     output wire [32:0] sum,
     output wire [32:0] carry
 );
@@ -19,8 +20,6 @@ module prach_correlator_dot #(
     // extension once 2^17 per row is taken off in the constant row.
     localparam [32:0] ROW_BIAS = OFFSET - (33'h5555 << 18);
 
-    wire [16:0] y0_wide = {y0, 1'b0};
-    wire [16:0] y1_wide = {y1, 1'b0};
     wire [17:0] x0_wide = {x0[15], x0[15], x0};
     wire [17:0] x1_wide = {x1[15], x1[15], x1};
 
@@ -28,21 +27,20 @@ module prach_correlator_dot #(
     wire [7:0]  negative_0;
     wire [7:0]  negative_1;
 
-    // Booth rows
+    // Booth rows. A digit code is {sign, two, one}. A zero digit with its
+    // sign set gives an all-ones row and a carry-in, which add up to the same
+    // as a plain zero row.
     genvar j;
 
     generate
         for (j = 0; j < 8; j = j + 1) begin : g_digit
-            wire [2:0] digit_0 = y0_wide[2*j+2:2*j];
-            wire [2:0] digit_1 = y1_wide[2*j+2:2*j];
+            wire one_0 = y0_code[j];
+            wire two_0 = y0_code[8 + j];
+            wire one_1 = y1_code[j];
+            wire two_1 = y1_code[8 + j];
 
-            wire one_0 = digit_0[1] ^ digit_0[0];
-            wire two_0 = (digit_0 == 3'b100) || (digit_0 == 3'b011);
-            wire one_1 = digit_1[1] ^ digit_1[0];
-            wire two_1 = (digit_1 == 3'b100) || (digit_1 == 3'b011);
-
-            assign negative_0[j] = (one_0 | two_0) & digit_0[2];
-            assign negative_1[j] = (one_1 | two_1) & (digit_1[2] ^ (NEGATE != 0));
+            assign negative_0[j] = y0_code[16 + j];
+            assign negative_1[j] = y1_code[16 + j] ^ (NEGATE != 0);
 
             wire [17:0] magnitude_0 = one_0 ? x0_wide : (two_0 ? {x0_wide[16:0], 1'b0} : 18'd0);
             wire [17:0] magnitude_1 = one_1 ? x1_wide : (two_1 ? {x1_wide[16:0], 1'b0} : 18'd0);

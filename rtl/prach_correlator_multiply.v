@@ -1,6 +1,8 @@
 // Complex product, rounded by 15 bits and saturated, in two pipeline
 // stages: the partial products in carry-save form, then the final sums.
-// With CLEAR set, clear forces the product of that cycle to zero.
+// The coefficient arrives a cycle ahead of its data and is registered as
+// Booth digits, which keeps the digit decode off the partial products. With
+// CLEAR set, clear forces the product of that cycle to zero.
 module prach_correlator_multiply #(
     parameter CONJUGATE = 0,
     parameter CLEAR     = 0
@@ -8,7 +10,7 @@ module prach_correlator_multiply #(
     input  wire        clk,
     input  wire        clear,
     input  wire [31:0] data,
-    input  wire [31:0] coefficient,
+    input  wire [31:0] next_coefficient,
     output reg  [31:0] product
 );
 
@@ -16,8 +18,31 @@ module prach_correlator_multiply #(
 
     wire [15:0] a_re = data[15:0];
     wire [15:0] a_im = data[31:16];
-    wire [15:0] c_re = coefficient[15:0];
-    wire [15:0] c_im = coefficient[31:16];
+
+    // radix-4 Booth digits {sign, two, one} of a 16-bit value
+    function [23:0] booth_code;
+        input [15:0] value;
+        reg   [16:0] wide;
+        reg   [2:0]  digit;
+        integer      k;
+        begin
+            wide = {value, 1'b0};
+            for (k = 0; k < 8; k = k + 1) begin
+                digit              = wide[2*k +: 3];
+                booth_code[k]      = digit[1] ^ digit[0];
+                booth_code[8 + k]  = (digit == 3'b100) || (digit == 3'b011);
+                booth_code[16 + k] = digit[2];
+            end
+        end
+    endfunction
+
+    reg [23:0] re_code;
+    reg [23:0] im_code;
+
+    always @(posedge clk) begin
+        re_code <= booth_code(next_coefficient[15:0]);
+        im_code <= booth_code(next_coefficient[31:16]);
+    end
 
     wire [32:0] re_sum;
     wire [32:0] re_carry;
@@ -31,48 +56,48 @@ module prach_correlator_multiply #(
                 .NEGATE (0),
                 .OFFSET (HALF)
             ) u_re (
-                .x0    (a_re),
-                .y0    (c_re),
-                .x1    (a_im),
-                .y1    (c_im),
-                .sum   (re_sum),
-                .carry (re_carry)
+                .x0      (a_re),
+                .y0_code (re_code),
+                .x1      (a_im),
+                .y1_code (im_code),
+                .sum     (re_sum),
+                .carry   (re_carry)
             );
 
             prach_correlator_dot #(
                 .NEGATE (1),
                 .OFFSET (HALF)
             ) u_im (
-                .x0    (a_im),
-                .y0    (c_re),
-                .x1    (a_re),
-                .y1    (c_im),
-                .sum   (im_sum),
-                .carry (im_carry)
+                .x0      (a_im),
+                .y0_code (re_code),
+                .x1      (a_re),
+                .y1_code (im_code),
+                .sum     (im_sum),
+                .carry   (im_carry)
             );
         end else begin : g_plain
             prach_correlator_dot #(
                 .NEGATE (1),
                 .OFFSET (HALF)
             ) u_re (
-                .x0    (a_re),
-                .y0    (c_re),
-                .x1    (a_im),
-                .y1    (c_im),
-                .sum   (re_sum),
-                .carry (re_carry)
+                .x0      (a_re),
+                .y0_code (re_code),
+                .x1      (a_im),
+                .y1_code (im_code),
+                .sum     (re_sum),
+                .carry   (re_carry)
             );
 
             prach_correlator_dot #(
                 .NEGATE (0),
                 .OFFSET (HALF)
             ) u_im (
-                .x0    (a_re),
-                .y0    (c_im),
-                .x1    (a_im),
-                .y1    (c_re),
-                .sum   (im_sum),
-                .carry (im_carry)
+                .x0      (a_re),
+                .y0_code (im_code),
+                .x1      (a_im),
+                .y1_code (re_code),
+                .sum     (im_sum),
+                .carry   (im_carry)
             );
         end
     endgenerate

@@ -1,7 +1,7 @@
 // Twiddle multiplier after butterfly pair GROUP of the IFFT. The twiddle of
 // each position is looked up three cycles ahead of its sample from the
 // quarter-wave cosine table, and the sample then takes two cycles through
-// the complex multiplier.
+// the complex multiplier, which registers the twiddle as Booth digits.
 module prach_correlator_twiddle #(
     parameter GROUP = 0,
     parameter START = 0
@@ -82,12 +82,12 @@ module prach_correlator_twiddle #(
 
     reg [31:0] twiddle;
 
-    always @(posedge clk) begin
+    always @(*) begin
         case (quadrant)
-            2'd0: twiddle <= {sin_pos, cos_pos};
-            2'd1: twiddle <= {cos_pos, sin_neg};
-            2'd2: twiddle <= {sin_neg, cos_neg};
-            default: twiddle <= {cos_neg, sin_pos};
+            2'd0: twiddle = {sin_pos, cos_pos};
+            2'd1: twiddle = {cos_pos, sin_neg};
+            2'd2: twiddle = {sin_neg, cos_neg};
+            default: twiddle = {cos_neg, sin_pos};
         endcase
     end
 
@@ -95,11 +95,11 @@ module prach_correlator_twiddle #(
         .CONJUGATE (0),
         .CLEAR     (0)
     ) u_multiply (
-        .clk         (clk),
-        .clear       (1'b0),
-        .data        (in_data),
-        .coefficient (twiddle),
-        .product     (out_data)
+        .clk              (clk),
+        .clear            (1'b0),
+        .data             (in_data),
+        .next_coefficient (twiddle),
+        .product          (out_data)
     );
 
 endmodule

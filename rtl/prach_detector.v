@@ -24,6 +24,23 @@ module prach_detector (
     output reg          det_last
 );
 
+    // radix-4 Booth digits {sign, two, one} of a 16-bit value
+    function [23:0] booth_code;
+        input [15:0] value;
+        reg   [16:0] wide;
+        reg   [2:0]  digit;
+        integer      k;
+        begin
+            wide = {value, 1'b0};
+            for (k = 0; k < 8; k = k + 1) begin
+                digit              = wide[2*k +: 3];
+                booth_code[k]      = digit[1] ^ digit[0];
+                booth_code[8 + k]  = (digit == 3'b100) || (digit == 3'b011);
+                booth_code[16 + k] = digit[2];
+            end
+        end
+    endfunction
+
     // energy, first stage: Booth rows of both squares in carry-save form
     wire [32:0] square_sum;
     wire [32:0] square_carry;
@@ -32,12 +49,12 @@ module prach_detector (
         .NEGATE (0),
         .OFFSET (33'd0)
     ) u_square (
-        .x0    (ifft_data[15:0]),
-        .y0    (ifft_data[15:0]),
-        .x1    (ifft_data[31:16]),
-        .y1    (ifft_data[31:16]),
-        .sum   (square_sum),
-        .carry (square_carry)
+        .x0      (ifft_data[15:0]),
+        .y0_code (booth_code(ifft_data[15:0])),
+        .x1      (ifft_data[31:16]),
+        .y1_code (booth_code(ifft_data[31:16])),
+        .sum     (square_sum),
+        .carry   (square_carry)
     );
 
     // the carry-save tree leaves the two lowest carry bits at zero
@@ -99,10 +116,23 @@ module prach_detector (
 
     generate
         for (w = 0; w < 16; w = w + 1) begin : g_window
-            wire [7:0] start     = cfg_window_start[8*w+7:8*w];
-            wire [7:0] offset    = lag_1 - start;
-            wire       used      = (cfg_windows > w);
-            wire       in_window = used && ({1'b0, offset} < cfg_window_length);
+            wire [7:0] start  = cfg_window_start[8*w+7:8*w];
+            wire [7:0] offset = lag_1 - start;
+            wire       used   = (cfg_windows > w);
+
+            // offset < length, without waiting for the offset: lag - start
+            // - length in carry-save form and one carry chain, plus 256 when
+            // the offset wraps
+            wire [9:0] lag_wide    = {2'b00, lag_1};
+            wire [9:0] start_wide  = ~{2'b00, start};
+            wire [9:0] length_wide = ~{1'b0, cfg_window_length};
+            wire [9:0] term_sum    = lag_wide ^ start_wide ^ length_wide;
+            wire [9:0] term_carry  = ((lag_wide & start_wide) | (lag_wide & length_wide) |
+                                      (start_wide & length_wide)) << 1;
+            wire [9:0] direct      = term_sum + term_carry + 10'd2;
+            wire [1:0] wrapped     = direct[9:8] + 2'd1;
+            wire       wraps       = lag_1 < start;
+            wire       in_window   = used && (wraps ? wrapped[1] : direct[9]);
 
             reg [7:0] offset_2;
             reg       in_window_2;

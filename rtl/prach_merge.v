@@ -66,7 +66,7 @@ module prach_merge (
 
     // window in the dividers
     reg [3:0]  divide_phase;
-    reg        window_detect;
+    reg [14:0] window_tests;
     reg [31:0] window_energy;
     reg [7:0]  window_lag;
     reg [3:0]  window_index;
@@ -306,11 +306,11 @@ module prach_merge (
                 end
                 2'd2: begin
                     operand_right <= read_half[31:0];
+                    operand_upper <= gather_row_three ? 32'd0 : det_energy[32 * tag_window[2] +: 32];
                 end
                 default: begin
                     operand_center <= read_half[31:0];
                     operand_lag <= read_half[39:32];
-                    operand_upper <= gather_row_three ? 32'd0 : det_energy[32 * tag_window[2] +: 32];
                     operand_window <= tag_window[2];
                     operand_row <= tag_row[2];
                     operand_column <= tag_column[2];
@@ -320,12 +320,32 @@ module prach_merge (
         end
     end
 
-    // neighbor test
-    wire above_threshold = operand_center >= cfg_threshold;
-    wire beats_left = operand_center > operand_left;
-    wire holds_right = operand_center >= operand_right;
-    wire beats_lower = operand_row == 2'd0 || operand_center > operand_lower;
-    wire holds_upper = operand_row == 2'd3 || operand_center >= operand_upper;
+    // Neighbor test. Each compare is split into its upper and lower half
+    // words, registered as {upper greater, upper equal, lower passes}, and
+    // the report combines them, since it needs them only four cycles later.
+    function [2:0] compare_halves;
+        input [31:0] value;
+        input [31:0] other;
+        input        or_equal;
+        begin
+            compare_halves[2] = value[31:16] > other[31:16];
+            compare_halves[1] = value[31:16] == other[31:16];
+            compare_halves[0] = or_equal ? value[15:0] >= other[15:0] : value[15:0] > other[15:0];
+        end
+    endfunction
+
+    function passes;
+        input [2:0] halves;
+        begin
+            passes = halves[2] | (halves[1] & halves[0]);
+        end
+    endfunction
+
+    wire [2:0] above_threshold = compare_halves(operand_center, cfg_threshold, 1'b1);
+    wire [2:0] beats_left = compare_halves(operand_center, operand_left, 1'b0);
+    wire [2:0] holds_right = compare_halves(operand_center, operand_right, 1'b1);
+    wire [2:0] beats_lower = compare_halves(operand_center, operand_lower, 1'b0);
+    wire [2:0] holds_upper = compare_halves(operand_center, operand_upper, 1'b1);
 
     always @(posedge clk) begin
         if (rst)
@@ -336,7 +356,7 @@ module prach_merge (
 
     always @(posedge clk) begin
         if (operand_valid) begin
-            window_detect <= above_threshold & beats_left & holds_right & beats_lower & holds_upper;
+            window_tests <= {above_threshold, beats_left, holds_right, beats_lower, holds_upper};
             window_energy <= operand_center;
             window_lag <= operand_lag;
             window_index <= operand_window;
@@ -345,32 +365,40 @@ module prach_merge (
         end
     end
 
-    // interpolation
+    // Interpolation. Both neighbors of an axis are in hand a cycle before
+    // the center, and the dividers compare them then.
+    wire       divide_prepare = tag_read[2] & (tag_slot[2] == 2'd3);
     wire       divide_step = |divide_phase[2:0];
     wire [5:0] azimuth_offset;
     wire [5:0] elevation_offset;
 
     prach_merge_divider u_azimuth (
-        .clk    (clk),
-        .load   (operand_valid),
-        .step   (divide_step),
-        .center (operand_center),
-        .lower  (operand_left),
-        .upper  (operand_right),
-        .offset (azimuth_offset)
+        .clk     (clk),
+        .prepare (divide_prepare),
+        .load    (operand_valid),
+        .step    (divide_step),
+        .center  (operand_center),
+        .lower   (operand_left),
+        .upper   (operand_right),
+        .offset  (azimuth_offset)
     );
 
     prach_merge_divider u_elevation (
-        .clk    (clk),
-        .load   (operand_valid),
-        .step   (divide_step),
-        .center (operand_center),
-        .lower  (operand_lower),
-        .upper  (operand_upper),
-        .offset (elevation_offset)
+        .clk     (clk),
+        .prepare (divide_prepare),
+        .load    (operand_valid),
+        .step    (divide_step),
+        .center  (operand_center),
+        .lower   (operand_lower),
+        .upper   (operand_upper),
+        .offset  (elevation_offset)
     );
 
     // report word
+    wire window_detect = passes(window_tests[14:12]) & passes(window_tests[11:9]) & passes(window_tests[8:6]) &
+                         (window_beam[5:4] == 2'd0 || passes(window_tests[5:3])) &
+                         (window_beam[5:4] == 2'd3 || passes(window_tests[2:0]));
+
     always @(posedge clk) begin
         if (rst)
             report_valid_q <= 1'b0;

@@ -1,6 +1,7 @@
 // Parabolic offset along one axis, from an iterative restoring division.
 module prach_merge_divider (
     input  wire        clk,
+    input  wire        prepare,
     input  wire        load,
     input  wire        step,
     input  wire [31:0] center,
@@ -16,12 +17,19 @@ module prach_merge_divider (
     reg        zero;
     reg        negative;
 
-    // operands
+    // Operands. The neighbors are in hand a cycle before the center, so the
+    // numerator |upper - lower| and its sign are registered then.
+    reg [31:0] numerator;
+    reg        falling;
+
+    always @(posedge clk) begin
+        if (prepare) begin
+            numerator <= upper < lower ? lower - upper : upper - lower;
+            falling   <= upper < lower;
+        end
+    end
+
     wire [32:0] denominator = {center, 1'b0} - {1'b0, lower} - {1'b0, upper};
-    wire [32:0] rise = {1'b0, upper} - {1'b0, lower};
-    wire [31:0] fall = lower - upper;
-    wire        falling = rise[32];
-    wire [31:0] numerator = falling ? fall : rise[31:0];
     wire        lower_equal = center == lower;
     wire        upper_equal = center == upper;
 

@@ -29,7 +29,6 @@ module prach_report (
     reg [3:0]  ring_read;
     reg [3:0]  ring_write;
     reg [3:0]  ring_count;
-    reg        dropped;
 
     // Full means 16 words at the start of the cycle. A word that leaves in
     // the same cycle does not make room, which keeps the ready input off the
@@ -43,9 +42,12 @@ module prach_report (
     wire bypass = out_free & ring_empty & push;
     wire ring_push = push & ~bypass;
 
+    // The word for the output register is chosen without the ready input,
+    // which then only enables the load.
+    wire out_load = out_free & (~ring_empty | push);
+
     // A new detection that meets a last word still waiting for room is the
     // one dropped, because the occasion's last report is always kept.
-    wire drop_held = report_valid & hold_valid & full & ~hold_last;
     wire drop_new = report_valid & hold_valid & full & hold_last;
 
     reg [64:0] ring_head;
@@ -57,6 +59,8 @@ module prach_report (
             if (ring_read == index[3:0])
                 ring_head = ring[index];
     end
+
+    wire [64:0] out_next = ring_empty ? {hold_last, hold_data} : ring_head;
 
     wire [3:0] ring_read_next = ring_read == 4'd14 ? 4'd0 : ring_read + 4'd1;
     wire [3:0] ring_write_next = ring_write == 4'd14 ? 4'd0 : ring_write + 4'd1;
@@ -71,10 +75,7 @@ module prach_report (
             ring_read <= 4'd0;
             ring_write <= 4'd0;
             ring_count <= 4'd0;
-            dropped <= 1'b0;
         end else begin
-            dropped <= drop_held | drop_new;
-
             // holding register
             if (report_valid & ~drop_new) begin
                 hold_valid <= 1'b1;
@@ -87,14 +88,10 @@ module prach_report (
             end
 
             // output register
-            if (refill) begin
+            if (out_load) begin
                 out_valid <= 1'b1;
-                out_last <= ring_head[64];
-                out_data <= ring_head[63:0];
-            end else if (bypass) begin
-                out_valid <= 1'b1;
-                out_last <= hold_last;
-                out_data <= hold_data;
+                out_last <= out_next[64];
+                out_data <= out_next[63:0];
             end else if (pop) begin
                 out_valid <= 1'b0;
                 out_last <= 1'b0;
@@ -112,17 +109,38 @@ module prach_report (
         end
     end
 
+    // A pushed word is written into the ring even when it goes straight to
+    // the output register. The ring is empty then, so the slot is free and
+    // the ready input stays off the ring's write enables.
     always @(posedge clk) begin
         if (report_valid & ~drop_new)
             hold_data <= report_data;
 
-        if (ring_push)
+        if (push)
             ring[ring_write] <= {hold_last, hold_data};
+    end
+
+    // Drop pulse, from a detection, a held word and a full FIFO one cycle
+    // earlier. The detection goes into a register without reset, so that it
+    // shares no reset gate with the event registers that also take
+    // report_valid and are placed at the far end of the block.
+    reg report_seen;
+    reg drop_armed;
+
+    always @(posedge clk) begin
+        report_seen <= report_valid;
+    end
+
+    always @(posedge clk) begin
+        if (rst)
+            drop_armed <= 1'b0;
+        else
+            drop_armed <= hold_valid & full;
     end
 
     assign m_axis_tdata = out_data;
     assign m_axis_tvalid = out_valid;
     assign m_axis_tlast = out_last;
-    assign ev_report_dropped = dropped;
+    assign ev_report_dropped = report_seen & drop_armed;
 
 endmodule

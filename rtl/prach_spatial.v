@@ -139,17 +139,29 @@ module prach_spatial #(
 
     // elevation fold of the issued row: S = sum over e of x[e][c] W4^(e k),
     // k = (p - 2) mod 4, then E = sat(rnd(S, 2))
-    wire [1:0] fold_k  = {~issue_beam[5], issue_beam[4]};
-    wire [1:0] fold_m1 = fold_k;
-    wire [1:0] fold_m2 = {fold_k[0], 1'b0};
-    wire [1:0] fold_m3 = 2'd0 - fold_k;
-
     wire [15:0] row_real [0:7];
     wire [15:0] row_imag [0:7];
 
     genvar c;
     generate
         for (c = 0; c < 8; c = c + 1) begin : fold
+            // Each column keeps its own copy of the row that it folds next,
+            // so that the selects start at a register with a small load. The
+            // rows of a tone always run 0 to 3.
+            reg [1:0] fold_row;
+
+            always @(posedge clk) begin
+                if (rst | flush)
+                    fold_row <= 2'd0;
+                else if (row_start)
+                    fold_row <= issue_beam[5:4] + 2'd1;
+            end
+
+            wire [1:0] fold_k  = {~fold_row[1], fold_row[0]};
+            wire [1:0] fold_m1 = fold_k;
+            wire [1:0] fold_m2 = {fold_k[0], 1'b0};
+            wire [1:0] fold_m3 = 2'd0 - fold_k;
+
             wire [15:0] re0 = tone_data[32 * c + 15 -: 16];
             wire [15:0] im0 = tone_data[32 * c + 31 -: 16];
             wire [15:0] re1 = tone_data[32 * (8 + c) + 15 -: 16];
@@ -235,10 +247,9 @@ module prach_spatial #(
     endgenerate
 
     // stage tags: M1 goes with the row and coefficient registers, M2 with
-    // the products, M3 with the carry-save sums
+    // the products, M3 with the carry-save sums (a stage later at two phases)
     reg       m1_valid;
     reg       m1_last_phase;
-    reg       m1_phase;
     reg [5:0] m1_beam;
     reg [7:0] m1_tone;
     reg [3:0] m1_repetition;
@@ -260,6 +271,12 @@ module prach_spatial #(
     reg [7:0]  out_tone;
     reg [3:0]  out_repetition;
 
+    // tags of the pair that enters the accumulate register
+    wire       sum_valid;
+    wire [5:0] sum_beam;
+    wire [7:0] sum_tone;
+    wire [3:0] sum_repetition;
+
     always @(posedge clk) begin
         if (rst | flush) begin
             m1_valid  <= 1'b0;
@@ -269,14 +286,13 @@ module prach_spatial #(
         end else begin
             m1_valid  <= issue_valid;
             m2_valid  <= m1_valid;
-            m3_valid  <= m2_valid & m2_last_phase;
+            m3_valid  <= sum_valid;
             out_valid <= m3_valid;
         end
     end
 
     always @(posedge clk) begin
         m1_last_phase  <= phase_end;
-        m1_phase       <= issue_phase;
         m1_beam        <= issue_beam;
         m1_tone        <= issue_tone;
         m1_repetition  <= issue_repetition;
@@ -284,9 +300,9 @@ module prach_spatial #(
         m2_beam        <= m1_beam;
         m2_tone        <= m1_tone;
         m2_repetition  <= m1_repetition;
-        m3_beam        <= m2_beam;
-        m3_tone        <= m2_tone;
-        m3_repetition  <= m2_repetition;
+        m3_beam        <= sum_beam;
+        m3_tone        <= sum_tone;
+        m3_repetition  <= sum_repetition;
         out_beam       <= m3_beam;
         out_tone       <= m3_tone;
         out_repetition <= m3_repetition;
@@ -304,7 +320,15 @@ module prach_spatial #(
         for (l = 0; l < LANES; l = l + 1) begin : multiply
             localparam [2:0] LANE = l;
 
-            wire [2:0] row_column = LANE | {(PHASES == 2) & m1_phase, 2'b00};
+            // Each lane has its own copy of the phase, which keeps the load on
+            // the column select small.
+            reg lane_phase;
+
+            always @(posedge clk) begin
+                lane_phase <= issue_phase;
+            end
+
+            wire [2:0] row_column = LANE | {(PHASES == 2) & lane_phase, 2'b00};
 
             wire signed [15:0] x_real = row_real[row_column];
             wire signed [15:0] x_imag = row_imag[row_column];
@@ -396,6 +420,11 @@ module prach_spatial #(
 
     generate
         if (PHASES == 1) begin : single_phase
+            assign sum_valid      = m2_valid & m2_last_phase;
+            assign sum_beam       = m2_beam;
+            assign sum_tone       = m2_tone;
+            assign sum_repetition = m2_repetition;
+
             always @(posedge clk) begin
                 real_acc_sum   <= real_root_sum;
                 real_acc_carry <= real_root_carry;
@@ -403,22 +432,55 @@ module prach_spatial #(
                 imag_acc_carry <= imag_root_carry;
             end
         end else begin : two_phases
-            // the second phase adds the first phase's pair from the register
-            reg m2_phase;
+            // The tree's root pair is registered before the second phase
+            // adds the first phase's pair from the accumulate register, so
+            // that no stage holds more than four adder levels.
+            reg        m1_phase;
+            reg        m2_phase;
+            reg        pair_phase;
+            reg        pair_valid;
+            reg [5:0]  pair_beam;
+            reg [7:0]  pair_tone;
+            reg [3:0]  pair_repetition;
+            reg [35:0] real_pair_sum;
+            reg [35:0] real_pair_carry;
+            reg [35:0] imag_pair_sum;
+            reg [35:0] imag_pair_carry;
 
             always @(posedge clk) begin
-                m2_phase <= m1_phase;
+                if (rst | flush)
+                    pair_valid <= 1'b0;
+                else
+                    pair_valid <= m2_valid & m2_last_phase;
             end
 
-            wire [35:0] real_fb_sum   = real_acc_sum & {36{m2_phase}};
-            wire [35:0] real_fb_carry = real_acc_carry & {36{m2_phase}};
-            wire [35:0] imag_fb_sum   = imag_acc_sum & {36{m2_phase}};
-            wire [35:0] imag_fb_carry = imag_acc_carry & {36{m2_phase}};
+            always @(posedge clk) begin
+                m1_phase        <= issue_phase;
+                m2_phase        <= m1_phase;
+                pair_phase      <= m2_phase;
+                pair_beam       <= m2_beam;
+                pair_tone       <= m2_tone;
+                pair_repetition <= m2_repetition;
+                real_pair_sum   <= real_root_sum;
+                real_pair_carry <= real_root_carry;
+                imag_pair_sum   <= imag_root_sum;
+                imag_pair_carry <= imag_root_carry;
+            end
 
-            wire [35:0] real_s = csa_sum(real_root_sum, real_root_carry, real_fb_sum);
-            wire [35:0] real_c = csa_carry(real_root_sum, real_root_carry, real_fb_sum);
-            wire [35:0] imag_s = csa_sum(imag_root_sum, imag_root_carry, imag_fb_sum);
-            wire [35:0] imag_c = csa_carry(imag_root_sum, imag_root_carry, imag_fb_sum);
+            assign sum_valid      = pair_valid;
+            assign sum_beam       = pair_beam;
+            assign sum_tone       = pair_tone;
+            assign sum_repetition = pair_repetition;
+
+            wire [35:0] real_fb_sum   = real_acc_sum & {36{pair_phase}};
+            wire [35:0] real_fb_carry = real_acc_carry & {36{pair_phase}};
+            wire [35:0] imag_fb_sum   = imag_acc_sum & {36{pair_phase}};
+            wire [35:0] imag_fb_carry = imag_acc_carry & {36{pair_phase}};
+
+            wire [35:0] real_s = csa_sum(real_pair_sum, real_pair_carry, real_fb_sum);
+            wire [35:0] real_c = csa_carry(real_pair_sum, real_pair_carry, real_fb_sum);
+            wire [35:0] imag_s = csa_sum(imag_pair_sum, imag_pair_carry, imag_fb_sum);
+            wire [35:0] imag_c = csa_carry(imag_pair_sum, imag_pair_carry, imag_fb_sum);
 
             always @(posedge clk) begin
                 real_acc_sum   <= csa_sum(real_s, real_c, real_fb_carry);
