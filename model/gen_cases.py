@@ -50,9 +50,9 @@ def quantize_complex(values, scale):
                      for v in values], dtype=np.int64)
 
 
-def zadoff_chu_roots():
+def zadoff_chu_roots(scale=ROOT_SCALE):
     """Root table (139, 4, 2) with one sequence in each of the four slots."""
-    return np.stack([quantize_complex(zadoff_chu(u), ROOT_SCALE)
+    return np.stack([quantize_complex(zadoff_chu(u), scale)
                      for u in SEQUENCE_ROOTS], axis=1)
 
 
@@ -203,6 +203,45 @@ def wrapped_product_reports(case):
     return reports
 
 
+def high_bit_offsets(case, bits):
+    """(axis, bit, row) of every report whose offset changes when that bit of D is cleared."""
+    found = []
+    for word in case.result.reports:
+        f = model.unpack_report(word)
+        column = case.result.peaks[f['root']][:, f['window']]
+        p, q = divmod(f['beam'], 16)
+
+        def peak(row, position):
+            return int(column[16 * row + position % 16]) if 0 <= row <= 3 else 0
+
+        center = peak(p, q)
+        axes = (('azimuth', peak(p, q - 1), peak(p, q + 1)),
+                ('elevation', peak(p - 1, q), peak(p + 1, q)))
+        for axis, lower, upper in axes:
+            denominator = 2 * center - lower - upper
+
+            # The center lowered by half that bit's weight gives D with the bit cleared.
+            for bit in bits:
+                cleared = denominator & ~(1 << bit)
+                if cleared != denominator and cleared > 0 and \
+                        model.interpolate(center, lower, upper) != \
+                        model.interpolate(center + (cleared - denominator) // 2, lower, upper):
+                    found.append((axis, bit, p))
+    return found
+
+
+def field_swaps(first, second):
+    """Configuration fields whose value from the other case alone changes the reports."""
+    changed = set()
+    for case, other in ((first, second), (second, first)):
+        for key in ('shift', 'roots', 'windows', 'window_length', 'threshold', 'starts'):
+            config = dict(case.config)
+            config[key] = other.config[key]
+            if model.run_occasion(case.beats, case.roots, config) != case.result.reports:
+                changed.add(key)
+    return changed
+
+
 def row_order_reports(case):
     """Reports of the occasion if beams were evaluated row by row."""
     words = model.run_occasion(case.beats, case.roots, case.config)
@@ -302,19 +341,40 @@ def twelve_case():
 
 
 def elevation_case():
+    # Two users sit between rows 0 and 1 and between rows 2 and 3, the others
+    # off center in rows 1 and 2. They are strong and the roots are at full
+    # scale, so the interpolation divides by denominators of 2^24 and more.
     users = [
-        User(0, -0.40, 4 / 16 - 0.5, 30, 4000, 0.6),
-        User(1, 0.15, 11 / 16 - 0.5, 180, 4000, 1.7),
+        User(0, -0.40, 4.5 / 16 - 0.5, 30, 10600, 0.6),
+        User(1, 0.16, 10.8 / 16 - 0.5, 180, 8100, 1.7),
+        User(0, -0.145, 9.2 / 16 - 0.5, 100, 11300, 2.4),
+        User(1, 0.086, 1.7 / 16 - 0.5, 75, 7700, 0.3),
+        User(0, 0.06, 13.5 / 16 - 0.5, 200, 7800, 1.1),
+        User(1, -0.31, 6.4 / 16 - 0.5, 140, 6700, 2.9),
+        User(0, -0.10, 2.3 / 16 - 0.5, 160, 5700, 0.9),
+        User(1, -0.09, 14.2 / 16 - 0.5, 230, 8300, 2.0),
     ]
     sequences = [zadoff_chu(u) for u in SEQUENCE_ROOTS]
-    beats, last = build_beats(users, 1, 1500.0, 15, sequences)
-    config = configuration(1, 1, 2, 4, 64, [0, 64, 128, 192])
-    case = finish_by_users(Case('elevation', beats, last, zadoff_chu_roots(), config, users), 2, 6)
+    beats, last = build_beats(users, 4, 1500.0, 15, sequences)
+    config = configuration(4, 0, 2, 4, 64, [0, 64, 128, 192])
+    case = finish_by_users(Case('elevation', beats, last, zadoff_chu_roots(1.0), config, users), 6, 12)
     fields = [model.unpack_report(w) for w in case.result.reports]
     case.require(any(f['root'] == 0 and f['beam'] // 16 == 0 and f['elevation'] > 0
                      for f in fields), 'no one-sided report in row 0')
     case.require(any(f['root'] == 1 and f['beam'] // 16 == 3 and f['elevation'] < 0
                      for f in fields), 'no one-sided report in row 3')
+
+    # Bits 24 to 26 of both denominators each decide some offset, bit 24 of
+    # the elevation also with both neighbors present.
+    found = high_bit_offsets(case, range(24, 27))
+    for axis in ('azimuth', 'elevation'):
+        for bit in range(24, 27):
+            case.require(any(f[:2] == (axis, bit) for f in found),
+                         'no {} offset depends on bit {} of its denominator'.format(axis, bit))
+    case.require(any(f == ('elevation', 24, row) for f in found for row in (1, 2)),
+                 'no offset in rows 1 and 2 depends on bit 24 of the elevation denominator')
+    case.notes = ['{} pairs of an offset and one of bits 24 to 26 of its denominator '
+                  'that decides it'.format(len(found))]
     return case
 
 
@@ -341,19 +401,27 @@ def race_cases():
         User(0, 0.0, 0.2, 40, 3000, 0.1),
         User(0, -0.25, -0.3, 130, 2000, 2.2),
         User(0, 0.25, 0.0, 210, 1200, 1.4),
+        User(1, -0.1, 0.35, 90, 2500, 0.8),
     ]
     sequences = [zadoff_chu(u) for u in SEQUENCE_ROOTS]
     beats, last = build_beats(users, 1, 2000.0, 17, sequences)
     first = finish_by_users(Case('race_a', beats, last, zadoff_chu_roots(),
                                  configuration(1, 1, 1, 4, 64, [0, 64, 128, 192]),
-                                 users), 3, 10)
+                                 users[:3]), 3, 10)
 
-    # only the two stronger users clear the second threshold
+    # Only the two stronger users of root 0 clear the second threshold, and
+    # the second root adds the fourth user.
     second = Case('race_b', beats, last, zadoff_chu_roots(),
-                  configuration(1, 1, 1, 8, 32, range(16, 256, 32)), users[:2])
+                  configuration(1, 0, 2, 8, 32, range(16, 256, 32)), users[:2] + users[3:])
     finish_by_users(second, 2, 10)
     first.require(first.result.reports != second.result.reports,
                   'race_a and race_b give the same reports')
+
+    # A field that leaked from the other set into an occasion must show.
+    missing = {'shift', 'roots', 'windows', 'window_length', 'threshold', 'starts'} - \
+        field_swaps(first, second)
+    first.require(not missing, 'taking {} from the other set changes no report'.format(
+        ', '.join(sorted(missing))))
     return [first, second]
 
 

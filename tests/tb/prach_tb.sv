@@ -311,6 +311,22 @@ module prach_tb;
         occasion_start = 1'b0;
     endtask
 
+    // occasion_start in the cycle in which the ingress takes a beat, the last
+    // beat of the stream
+    task automatic pulse_occasion_start_with_beat;
+        forever begin
+            @(posedge clk);
+            #(clk_quarter);
+            if (stream_next < stream_end && s_axis_tready === 1'b1)
+                break;
+        end
+        stream_end = stream_next + 1;
+        @(negedge clk);
+        occasion_start = 1'b1;
+        @(negedge clk);
+        occasion_start = 1'b0;
+    endtask
+
     // report monitor
     bit          report_ready = 1'b0;
     bit          reports_open = 1'b0;
@@ -1284,6 +1300,7 @@ module prach_tb;
 
     task automatic test_compute_reset;
         logic [31:0] changed_config [0:6];
+        logic [31:0] value;
         longint      start;
         int          dropped;
 
@@ -1387,6 +1404,22 @@ module prach_tb;
         pulse_rst_n(20);
         wait_ready();
         check_state(STATE_IDLE, "after rst_n in a drain");
+        check_counter(OCCASIONS, 0);
+
+        // rst_n in the first frame of a drain, while the inverse transform fills
+        pulse_occasion_start();
+        wait_clk(16);
+        stream(0, REPETITION_BEATS);
+        start = clk_cycle;
+        do begin
+            read_state(value);
+            if (clk_cycle - start > 5000)
+                abort("the drain did not start after one repetition");
+        end while (value[1:0] != STATE_DRAIN);
+        wait_clk(100);
+        pulse_rst_n(20);
+        wait_ready();
+        check_state(STATE_IDLE, "after rst_n in the first frame of a drain");
         check_counter(OCCASIONS, 0);
 
         // rst_n with a report waiting on the port
@@ -1545,6 +1578,7 @@ module prach_tb;
         int     delivered;
         int     dropped;
         int     position;
+        int     counts [0:7];
 
         prepare_case("many");
         if (expected_main_count < 40)
@@ -1566,6 +1600,14 @@ module prach_tb;
         wait_clk(16);
         tlast_accepted = 0;
         stream(0, beat_lines);
+
+        // an ignored start, a root write of the value it holds, and dropped beats
+        wait_clk(1000);
+        check_state(STATE_DRAIN, "in the stalled drain");
+        pulse_occasion_start();
+        reg_write(root_address(0, 0), roots[0]);
+        stream(0, 40);
+
         for (int burst = 1; burst <= 4; burst++) begin
             while (clk_cycle < tlast_cycle[tlast_accepted - 1] + drain_end * burst / 5)
                 @(posedge clk);
@@ -1586,7 +1628,7 @@ module prach_tb;
 
         delivered = received_count;
         read_counter(REPORTS_DROPPED, dropped);
-        check_counters(1, expected_main_count, dropped, 0, 0, 0, 0, 0);
+        check_counters(1, expected_main_count, dropped, 40, 0, 1, 0, 1);
         if (dropped + delivered != expected_main_count)
             fail($sformatf("%0d delivered and %0d dropped, expected %0d in all", delivered, dropped,
                            expected_main_count));
@@ -1607,9 +1649,26 @@ module prach_tb;
             position = position + 1;
         end
         $display("backpressure: %0d of %0d reports delivered, %0d dropped", delivered, expected_main_count, dropped);
+
+        // an early tlast in the armed occasion and an abandon, so that every counter holds a count
+        stream(REPETITION_BEATS - 20, 20);
+        pulse_occasion_start();
+        wait_clk(16);
+        counts = '{1, expected_main_count, dropped, 40, 1, 1, 1, 1};
+
+        // each write clears its own counter and leaves the other seven
+        for (int i = 0; i < 8; i++) begin
+            queue_clear();
+            queue_add(counter_address(i), 1'b1, pattern(i, 32'h0));
+            counts[i] = 0;
+            for (int k = 0; k < 8; k++)
+                queue_check(counter_address(k), 32'(counts[k]));
+            ahb_run();
+        end
     endtask
 
     task automatic test_commit_race;
+        logic [31:0] changed_config [0:6];
         int step;
         int took_earlier = 0;
         int took_new = 0;
@@ -1676,11 +1735,55 @@ module prach_tb;
         occasions = occasions + 1;
         reports_open = 1'b0;
 
-        // after the COMMIT write has completed, the new set is taken
+        // After the COMMIT write has completed, the new set is taken. A commit
+        // of the earlier set in root 0 of the drain leaves the occasion as it is.
         commit();
+        open_reports();
+        pulse_occasion_start();
+        wait_clk(16);
+        stream(0, beat_lines);
+        wait_clk(1000);
+        stage_config(config_main);
+        commit();
+        reg_check(ADDR_STATE, 32'(STATE_DRAIN), 32'h0000_0303);
+        wait_occasion_end();
+        if (!same_as_alternate())
+            fail($sformatf("with a commit in the drain: %0d reports that are not race_b's %0d", received_count,
+                           expected_alternate_count));
+        detections = detections + received_count;
+        occasions = occasions + 1;
+        reports_open = 1'b0;
+
+        // Commits while armed and while accumulating leave the occasion too.
+        // The first set differs from race_b in REPETITIONS as well, so taking
+        // it would hold the occasion back after its one repetition.
+        for (int i = 0; i < 7; i++)
+            changed_config[i] = config_alternate[i];
+        changed_config[0][3:0] = 4'd2;
+        open_reports();
+        pulse_occasion_start();
+        wait_clk(16);
+        stage_config(changed_config);
+        commit();
+        check_state(STATE_ARMED, "after a commit while armed");
+        stream_start(0, beat_lines);
+        wait_beats(beats_accepted + REPETITION_BEATS / 2);
+        stage_config(config_alternate);
+        commit();
+        check_state(STATE_ACCUMULATE, "after a commit while accumulating");
+        stream_wait();
+        wait_occasion_end();
+        if (!same_as_main())
+            fail($sformatf("with commits while armed and accumulating: %0d reports that are not race_a's %0d",
+                           received_count, expected_main_count));
+        detections = detections + received_count;
+        occasions = occasions + 1;
+        reports_open = 1'b0;
+
+        // the next occasion takes the set committed last
         run_occasion();
         if (!same_as_alternate())
-            fail($sformatf("after a completed commit: %0d reports that are not race_b's %0d", received_count,
+            fail($sformatf("after commits in an occasion: %0d reports that are not race_b's %0d", received_count,
                            expected_alternate_count));
         reports_open = 1'b0;
         check_counters(occasions + 1, detections + expected_alternate_count, 0, 0, 0, 0, 0, 0);
@@ -1702,17 +1805,18 @@ module prach_tb;
             fail($sformatf("24 beats in IDLE took %0d cycles", clk_cycle - start));
         check_counters(0, 0, 0, 24, 0, 0, 0, 0);
 
-        // occasion_start while ARMED and in the middle of a tone
+        // occasion_start while ARMED, and in the middle of a tone together
+        // with a beat, which still belongs to the abandoned occasion
         pulse_occasion_start();
         wait_clk(16);
         pulse_occasion_start();
         wait_clk(16);
-        stream(0, 1500);
-        wait_clk(10);
-        pulse_occasion_start();
+        stream_start(0, REPETITION_BEATS);
+        wait_beats(beats_accepted + 1500);
+        pulse_occasion_start_with_beat();
         wait_clk(16);
         check_counter(ABANDONED, 2);
-        check_state(STATE_ARMED, "after an abandoned occasion");
+        reg_check(ADDR_STATE, 32'(STATE_ARMED), 32'h0000_00F3);
 
         // early tlast on two beats and none on the last beat
         beats[100][64] = 1'b1;
