@@ -176,6 +176,9 @@ same tone                                 and the read, merge and write keeps th
 ``ACCUMULATE``                            (``ABANDONED``)
 ``occasion_start`` during ``DRAIN``       ignored (``STARTS_IGNORED``); the drain finishes
 beats with no occasion armed              accepted and dropped (``BEATS_DROPPED``)
+a beat in the cycle of ``occasion_start``  the beat belongs to the state before the start (see the
+or the cycle after it                     specification's Error cases); the new occasion's
+                                          repetition 0 begins with the next beat
 misplaced ``s_axis_tlast``                counted (``TLAST_ERRORS``); framing follows the beat count
 full report FIFO                          the older waiting word is dropped (``REPORTS_DROPPED``); the
                                           drain does not wait, and the occasion's last report is kept

@@ -315,7 +315,14 @@ report with the report FIFO full    the older of the two waiting words is       
                                     dropped
 ==================================  ===========================================  ======================
 
-A dropped beat is counted once per beat. The
+A dropped beat is counted once per beat.
+
+``occasion_start`` is registered at the port, so it acts at the end of the
+cycle after its pulse. Beats accepted in the cycle of the pulse and in the
+next cycle still belong to the state before it: in ``IDLE`` they are dropped
+and counted, and in ``ARMED`` or ``ACCUMULATE`` they go with the abandoned
+occasion. The new occasion's repetition 0 starts with the first beat after
+that. The
 ``s_axis_tlast`` check runs on beats that are accumulated, and counts a missing
 ``s_axis_tlast`` once on beat 2,223 and an early one once on each beat that
 carries it.

@@ -175,7 +175,9 @@ module prach_ingress (
         end
     end
 
-    assign first_beat      = first_beat_q;
+    // A first beat that meets the flush of a new occasion belonged to the
+    // abandoned one, so it must not move the new occasion out of ARMED.
+    assign first_beat      = first_beat_q & ~flush;
     assign repetition      = repetition_count;
     assign ev_beat_dropped = dropped_q;
     assign ev_tlast_error  = tlast_error_q;
