@@ -10,10 +10,14 @@ LAYOUT_RUN = laypnr -exit
 # pictures, from the DEF
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -exit
 
+# the GDS merge
+GDS_RUN = klayout -zz -r
+
 # Messages that fail the flow: a constraint that matches nothing or does
 # nothing, and any error.
 SYNTH_FATAL = \[SDC-002\]|^ERROR
 LAYOUT_FATAL = STA-03[0-9][0-9]\].* not found|STA-0471|^\[ERROR|^Error
+GDS_FATAL = ^ERROR|cells without a layout
 
 # Anything in the placement's check_setup report, which asks only for
 # unconstrained endpoints, registers without a clock, loops, registers on
@@ -42,3 +46,9 @@ define EQUIV_CHECK
 	@cd $$(realpath $(EQUIV_DIR)) && { eqcheck --config job.yaml > run.log 2>&1; status=$$?; \
 		grep -v 'search is at work' run.log | tail -8; exit $$status; }
 endef
+
+# Simulation in four states, compiled and run at once on at most four
+# threads. A run exits 1 on $error, $fatal or a failed assertion. Netlists
+# run in zero delay, with the cells' specify blocks left out.
+SIM_RUN = poppy sim --threads 4 --build-threads 4 --seed 1 --timescale 1ns/1ps
+SIM_GATES = -nospecify
