@@ -38,7 +38,7 @@ export THREADS USE_SLVT PLATFORM_DIR REPORT_DIR
 
 include tools/flow.mk
 
-.PHONY: all synth floorplan pdn scan place ci ci-flow eqcheck early \
+.PHONY: all synth floorplan pdn scan place ci ci-flow eqcheck early unit-tests \
 	check-floorplan check-floorplan-fails picture signoff-ci clean FORCE
 
 all: place
@@ -113,6 +113,84 @@ $(FLOW_DIR)/4_place.stamp: $(FLOW_DIR)/3_scan.stamp FORCE
 		$(FLOW_DIR)/4_place.log,$(LAYOUT_FATAL))
 	@cat $(REPORT_DIR)/timing.txt
 
+# layout stages from the clock tree on, with both corners loaded
+.PHONY: cts route finish gds views picture-final signoff-full signoff
+
+LAYOUT_CORNERS := flow/settings.tcl flow/corners.tcl flow/read_constraints.tcl constraints/prach_func.sdc \
+	flow/timing_report.tcl
+
+cts: $(FLOW_DIR)/5_cts.stamp
+route: $(FLOW_DIR)/6_route.stamp
+finish: $(FLOW_DIR)/7_finish.stamp
+gds: $(FLOW_DIR)/8_gds.stamp
+views: $(FLOW_DIR)/9_views.stamp
+
+$(FLOW_DIR)/5_cts.stamp: $(FLOW_DIR)/4_place.stamp FORCE
+	$(call stage,$@,$< $(LAYOUT_CORNERS) flow/cts.tcl flow/clock_report.tcl,\
+		USE_SLVT=$(USE_SLVT),\
+		DB_IN=$(FLOW_DIR)/4_place.odb DB_OUT=$(FLOW_DIR)/5_cts.odb DEF_OUT=$(FLOW_DIR)/5_cts.def \
+		$(LAYOUT_RUN) flow/cts.tcl,\
+		$(FLOW_DIR)/5_cts.log,$(LAYOUT_FATAL))
+	@cat $(REPORT_DIR)/timing_cts.txt
+
+$(FLOW_DIR)/6_route.stamp: $(FLOW_DIR)/5_cts.stamp FORCE
+	$(call stage,$@,$< $(LAYOUT_CORNERS) flow/route.tcl,\
+		USE_SLVT=$(USE_SLVT),\
+		DB_IN=$(FLOW_DIR)/5_cts.odb DB_OUT=$(FLOW_DIR)/6_route.odb DEF_OUT=$(FLOW_DIR)/6_route.def \
+		$(LAYOUT_RUN) flow/route.tcl,\
+		$(FLOW_DIR)/6_route.log,$(LAYOUT_FATAL))
+
+$(FLOW_DIR)/7_finish.stamp: $(FLOW_DIR)/6_route.stamp FORCE
+	$(call stage,$@,$< $(LAYOUT_CORNERS) flow/finish.tcl flow/clock_report.tcl,\
+		USE_SLVT=$(USE_SLVT),\
+		DB_IN=$(FLOW_DIR)/6_route.odb DB_OUT=$(FLOW_DIR)/7_finish.odb FLOW_DIR=$(FLOW_DIR) \
+		$(LAYOUT_RUN) flow/finish.tcl,\
+		$(FLOW_DIR)/7_finish.log,$(LAYOUT_FATAL))
+	@cat $(REPORT_DIR)/timing_final.txt
+
+# The GDS merge reads the kit's cell layouts by name. The macros have
+# none and stay empty, as black boxes.
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_DIR)/8_gds.stamp: $(FLOW_DIR)/7_finish.stamp FORCE
+	$(call stage,$@,$< flow/gds.py,,\
+		GDS_DEF=$(FLOW_DIR)/final.def GDS_OUT=$(FLOW_DIR)/prach.gds GDS_TOP=prach \
+		GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" GDS_ALLOW_EMPTY="fake.*" \
+		$(GDS_RUN) flow/gds.py,\
+		$(FLOW_DIR)/8_gds.log,$(GDS_FATAL))
+
+# Each view is written in a session with only its own corner loaded.
+$(FLOW_DIR)/9_views.stamp: $(FLOW_DIR)/7_finish.stamp FORCE
+	$(call stage,$@,$< flow/settings.tcl flow/corners.tcl flow/views.tcl constraints/prach_func.sdc,\
+		USE_SLVT=$(USE_SLVT),\
+		DB_IN=$(FLOW_DIR)/7_finish.odb FLOW_DIR=$(FLOW_DIR) \
+		VIEW=lef CORNER=slow $(LAYOUT_RUN) flow/views.tcl && \
+		DB_IN=$(FLOW_DIR)/7_finish.odb FLOW_DIR=$(FLOW_DIR) \
+		VIEW=slow CORNER=slow $(LAYOUT_RUN) flow/views.tcl && \
+		DB_IN=$(FLOW_DIR)/7_finish.odb FLOW_DIR=$(FLOW_DIR) \
+		VIEW=fast CORNER=fast $(LAYOUT_RUN) flow/views.tcl,\
+		$(FLOW_DIR)/9_views.log,$(LAYOUT_FATAL))
+
+picture-final: $(FLOW_DIR)/7_finish.stamp
+	PICTURE_DEF=$(FLOW_DIR)/final.def PICTURE_PNG=$(abspath $(FLOW_DIR))/final.png PICTURE_WIDTH=2400 \
+		$(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/picture_final.log 2>&1
+	@ls -l $(FLOW_DIR)/final.png
+
+# every sign-off check on the final layout of this build folder
+signoff-full: $(FLOW_DIR)/8_gds.stamp
+	signoff run signoff/prach.toml -j 6 -D build=$(BUILD) --out $(BUILD)/signoff $(RECORD)
+
+# The whole sign-off: the layout to GDS and views, the sign-off command and
+# the project's own checks. Both parts run, and either failing fails it.
+signoff: $(FLOW_DIR)/8_gds.stamp $(FLOW_DIR)/9_views.stamp
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
 # CI: the flow through placement, with no unconstrained endpoint
 ci-flow: $(FLOW_DIR)/4_place.stamp
 	@if grep -E '$(UNCONSTRAINED)' $(REPORT_DIR)/check_setup.txt; then \
@@ -128,7 +206,7 @@ early: $(FLOW_DIR)/4_place.stamp
 	signoff run signoff/prach.toml -j $(THREADS) --early $(FLOW_DIR)/placed.def --out $(BUILD)/signoff-early
 
 signoff-ci:
-	signoff run signoff/prach.toml -j $(THREADS) --only lock,design,bench --out $(BUILD)/signoff-ci
+	signoff run signoff/prach.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
 
 # floorplan and scan targets on the placed layout
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl \
@@ -162,7 +240,12 @@ check-floorplan-fails: $(FLOW_DIR)/4_place.stamp
 	@grep -q "FAIL chains" $(BROKEN_DIR)/chains.log || { cat $(BROKEN_DIR)/chains.log; exit 1; }
 	@echo "chains: fails on chains as it should"
 
-ci: signoff-ci ci-flow eqcheck early check-floorplan check-floorplan-fails
+# every CI step in turn, with a pass and fail count at the end
+ci:
+	scripts/ci.sh
+
+unit-tests:
+	scripts/unit_tests.sh $(BUILD)/unit
 
 # picture of the placed layout
 picture: $(FLOW_DIR)/4_place.stamp
@@ -174,3 +257,113 @@ clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(BUILD)/signoff-early $(BROKEN_DIR)
 
 FORCE:
+
+# The project's own sign-off scripts, on what the flow has left in this
+# build folder: a scan shift through every chain of the final netlist, a
+# four-state reset check of the RTL and the threshold mix. They build
+# nothing, and a missing input fails them.
+.PHONY: scan-shift xcheck vt-mix vt-mix-recovered own-checks own-checks-fail
+
+OWN_DIR := $(BUILD)/own
+
+# A simulation passes on exit status 0 with the bench's pass line in its
+# log, and shows its first findings otherwise.
+# $(call sim_verdict,log,pass line,message)
+define sim_verdict
+	if [ $$? -eq 0 ] && grep -q '^$(2)$$' $(1); then tail -n 2 $(1); \
+	else head -n 12 $(1); echo "..."; tail -n 3 $(1); echo "$(1): $(3)"; exit 1; fi
+endef
+
+MACRO_MODELS := $(foreach macro,$(MACROS),tests/models/$(macro).v)
+
+SCAN_NETLIST ?= $(FLOW_DIR)/final.v
+SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+SCAN_DIR ?= $(OWN_DIR)/scan
+
+scan-shift:
+	@python3 scripts/scan_shift.py --chains $(SCAN_CHAINS) --netlist $(SCAN_NETLIST) \
+		--kit-models $(PLATFORM_DIR)/verilog/stdcell --macro-models $(MACRO_MODELS) \
+		--bench tests/scan/scan_shift_tb.sv --out $(SCAN_DIR)
+	@cd $(SCAN_DIR) && $(SIM_RUN) $(SIM_GATES) -f files.f --top scan_shift_tb > sim.log 2>&1; \
+	$(call sim_verdict,$(SCAN_DIR)/sim.log,SCAN SHIFT PASS,scan shift failed)
+
+# The RTL with the kit's model of its clock gate cell
+XCHECK_RTL ?= $(RTL_FILES)
+XCHECK_DIR ?= $(OWN_DIR)/xcheck
+
+xcheck:
+	@mkdir -p $(XCHECK_DIR)
+	@printf '%s\n' $(XCHECK_RTL) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+		$(MACRO_MODELS) tests/xcheck/xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	@$(SIM_RUN) -f $(XCHECK_DIR)/files.f --top xcheck_tb > $(XCHECK_DIR)/sim.log 2>&1; \
+	$(call sim_verdict,$(XCHECK_DIR)/sim.log,XCHECK PASS,four-state reset check failed)
+
+VT_LAYOUT ?= $(FLOW_DIR)/final.v
+VT_REPORT ?= $(REPORT_DIR)/vt_mix.txt
+VT_MIX = python3 scripts/vt_mix.py --layout $(VT_LAYOUT) --macros $(MACROS) --report $(VT_REPORT)
+
+vt-mix:
+	@$(VT_MIX)
+
+# after the leakage recovery, the RVT share too
+vt-mix-recovered:
+	@$(VT_MIX) --after-recovery
+
+own-checks: scan-shift xcheck vt-mix
+
+# Each script on inputs broken on purpose must fail, with its own message.
+OWN_FAIL_DIR := $(OWN_DIR)/fails
+BROKEN_CHAINS := $(OWN_FAIL_DIR)/chains
+
+# $(call expect_failure,case,make arguments,message)
+define expect_failure
+	@if $(MAKE) --no-print-directory $(2) > $(OWN_FAIL_DIR)/$(1).log 2>&1; then \
+		echo "$(1): the check passed a bad input"; exit 1; fi
+	@grep -qE '$(3)' $(OWN_FAIL_DIR)/$(1).log || { tail -n 20 $(OWN_FAIL_DIR)/$(1).log; \
+		echo "$(1): the check failed, but not with '$(3)'"; exit 1; }
+	@echo "$(1): fails as it should: $$(grep -m1 -E '$(3)' $(OWN_FAIL_DIR)/$(1).log)"
+endef
+
+own-checks-fail:
+	@rm -rf $(OWN_FAIL_DIR)
+	@mkdir -p $(BROKEN_CHAINS) $(OWN_FAIL_DIR)/rtl
+
+	@# chain list: a flop left out, a flop moved to the end of another chain,
+	@# two neighbours swapped
+	@awk '!($$1 == 3 && $$2 == 1000) { if ($$1 == 3 && $$2 > 1000) $$2 = $$2 - 1; print }' \
+		$(SCAN_CHAINS) > $(BROKEN_CHAINS)/removed.txt
+	@awk '$$1 == 3 && $$2 == 1000 { moved = $$3; next } $$1 == 3 && $$2 > 1000 { $$2 = $$2 - 1 } \
+		$$1 == 4 { chain_4_flops++ } { print } END { print 4, chain_4_flops, moved, "clk" }' \
+		$(SCAN_CHAINS) > $(BROKEN_CHAINS)/moved.txt
+	@awk 'NR == FNR { if ($$1 == 2 && $$2 == 500) first = $$3; if ($$1 == 2 && $$2 == 501) second = $$3; next } \
+		$$1 == 2 && $$2 == 500 { $$3 = second } $$1 == 2 && $$2 == 501 { $$3 = first } { print }' \
+		$(SCAN_CHAINS) $(SCAN_CHAINS) > $(BROKEN_CHAINS)/swapped.txt
+	$(call expect_failure,chain-removed,scan-shift SCAN_CHAINS=$(BROKEN_CHAINS)/removed.txt \
+		SCAN_DIR=$(OWN_FAIL_DIR)/removed,scan shift: FAIL .* on no chain)
+	$(call expect_failure,chain-moved,scan-shift SCAN_CHAINS=$(BROKEN_CHAINS)/moved.txt \
+		SCAN_DIR=$(OWN_FAIL_DIR)/moved,SCAN SHIFT FAIL)
+	$(call expect_failure,chain-swapped,scan-shift SCAN_CHAINS=$(BROKEN_CHAINS)/swapped.txt \
+		SCAN_DIR=$(OWN_FAIL_DIR)/swapped,SCAN SHIFT FAIL)
+
+	@# netlist: the scan input of chain 5's flop 900 tied low
+	@name=$$(awk '$$1 == 5 && $$2 == 900 { gsub(/\\/, "", $$3); print $$3 }' $(SCAN_CHAINS)) \
+		awk 'index($$0, "\\" ENVIRON["name"] " ") { hit = 1 } hit && sub(/\.SI\([^)]*\)/, ".SI(1\047b0)") { hit = 0 } \
+		{ print }' $(SCAN_NETLIST) > $(OWN_FAIL_DIR)/broken.v
+	@! cmp -s $(SCAN_NETLIST) $(OWN_FAIL_DIR)/broken.v || { echo "broken.v: the scan input was not found"; exit 1; }
+	$(call expect_failure,netlist-broken,scan-shift SCAN_NETLIST=$(OWN_FAIL_DIR)/broken.v \
+		SCAN_DIR=$(OWN_FAIL_DIR)/broken,SCAN SHIFT FAIL)
+
+	@# RTL: the report port's valid register without its reset
+	@cp $(RTL_FILES) $(OWN_FAIL_DIR)/rtl/
+	@sed -i '0,/out_valid <= 1.b0;/{/out_valid <= 1.b0;/d}' $(OWN_FAIL_DIR)/rtl/prach_report.v
+	@! cmp -s rtl/prach_report.v $(OWN_FAIL_DIR)/rtl/prach_report.v || { echo "prach_report.v: no reset removed"; exit 1; }
+	$(call expect_failure,rtl-unreset,xcheck XCHECK_RTL="$(addprefix $(OWN_FAIL_DIR)/,$(RTL_FILES))" \
+		XCHECK_DIR=$(OWN_FAIL_DIR)/xcheck,XCHECK FAIL)
+
+	@# netlist: every RVT cell renamed to SLVT, and to LVT for the recovery
+	@sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/' $(VT_LAYOUT) > $(OWN_FAIL_DIR)/slvt.v
+	@sed -E 's/_ASAP7_75t_R\b/_ASAP7_75t_L/' $(VT_LAYOUT) > $(OWN_FAIL_DIR)/lvt.v
+	$(call expect_failure,vt-slvt,vt-mix VT_LAYOUT=$(OWN_FAIL_DIR)/slvt.v \
+		VT_REPORT=$(OWN_FAIL_DIR)/vt_slvt.txt,FAIL SLVT share)
+	$(call expect_failure,vt-rvt,vt-mix-recovered VT_LAYOUT=$(OWN_FAIL_DIR)/lvt.v \
+		VT_REPORT=$(OWN_FAIL_DIR)/vt_lvt.txt,FAIL RVT share)

@@ -289,6 +289,14 @@ foreach name [port_names *] {
 set_io_pin_constraint -pin_names $north_names -region top:[expr {$zone_a + 2.0}]-[expr {$zone_a + $zone_b - 2.0}]
 set_io_pin_constraint -pin_names $south_names -region bottom:[expr {$root_end + $macro_halo + 2.0}]-[expr {$peak_x - $macro_halo - 2.0}]
 set_io_pin_constraint -pin_names $west_names -region left:*
+# The north and south pins are on M5, like the VDD and VSS straps, so no
+# pin may sit under a strap pair.
+lassign $m5_strap strap_width strap_spacing strap_pitch strap_offset
+for {set x $strap_offset} {$x < $die_width} {set x [expr {$x + $strap_pitch}]} {
+    set span [expr {$x - $strap_width / 2 - 0.15}]-[expr {$x + 1.5 * $strap_width + $strap_spacing + 0.15}]
+    exclude_io_pin_region -region top:$span
+    exclude_io_pin_region -region bottom:$span
+}
 place_pins -hor_layers $pin_layer_west -ver_layers $pin_layer_north_south -corner_avoidance 2
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -54,3 +54,34 @@ set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # placement
 set place_density 0.62
+
+# corners of the stages from the clock tree on, with their Liberty tags
+set corner_tags {slow SS fast FF}
+set setup_corner slow
+
+# Clock tree. The platform prices clock wire at 51 ohm/um, but the trunks
+# run on M5 at 19. LVT buffers up to x16 carry clk from the west edge
+# along the 390 um strip in nine levels. Sign-off wants port registers
+# within 30 ps of the mean and 60 ps of clock slew at typical.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 30
+set clock_max_slew 60
+set hold_margin 5
+
+# global and detailed route
+set route_adjustment 0.25
+set route_time_limit 1800
+set via_blocker_margin 0.05
+set routed_setup_margin 5
+
+# Finish. Decaps first, widest first, then the fillers for the gaps left.
+set filler_cells {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+set macro_power_mw {fakeram7_256x256 2.5 fakeram_256x128 1.0 fakeregfile_128x64 1.0 fakeregfile_64x64 1.0}

@@ -3,15 +3,16 @@
 include = "signoff/prach.limits.toml"
 design = "design.json"
 
-# The final layout by default; -D layout=build/flow/placed judges the
-# placed one.
+# The final layout of the default build folder. -D build=FOLDER judges
+# another build folder, and -D layout=build/flow/placed the placed layout.
 [vars]
-layout = "build/flow/final"
+build = "build"
+layout = "$build/flow/final"
 
 [files]
-synth = "build/synth/prach.v"
+synth = "$build/synth/prach.v"
 def = "$layout.def"
-gds = "build/flow/prach.gds"
+gds = "$build/flow/prach.gds"
 
 # macros of the kit, with our behavioural models
 [[macro]]

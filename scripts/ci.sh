@@ -1,0 +1,43 @@
+#!/bin/bash
+# Runs each CI step in turn, keeps going after a failure, and ends with the
+# count of passed and failed steps. Exits non-zero if any step failed.
+set -u
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name="$1"
+    shift
+    local log="build/ci/$name.log"
+    local start=$SECONDS
+    echo "== $name: $*"
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "   FAILED in $((SECONDS - start)) s, last lines of $log:"
+        tail -n 30 "$log" | sed 's/^/   | /'
+    fi
+}
+
+step model-self-test python3 model/prach_model.py --self-test
+step cases-current python3 model/gen_cases.py --check
+step units make unit-tests
+step signoff-bench make signoff-ci
+step flow make ci-flow
+step equivalence make eqcheck
+step early make early
+step floorplan make check-floorplan
+step xcheck make xcheck
+step scan-shift make scan-shift SCAN_NETLIST=build/flow/placed.v
+step vt-mix make vt-mix VT_LAYOUT=build/flow/placed.v
+step floorplan-fails make check-floorplan-fails
+
+[ -n "$failures" ] && echo "failed steps:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
