@@ -7,6 +7,12 @@ global_placement -timing_driven -routability_driven -skip_initial_place -density
 buffer_ports
 estimate_parasitics -placement
 repair_design
+
+# Setup is repaired with scan_en held low, as in the functional mode, so
+# that paths through the scan muxes are timed as they run.
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup
+unset_case_analysis [get_ports scan_en]
 detailed_placement
 check_placement
 
