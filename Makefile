@@ -264,7 +264,7 @@ FORCE:
 # nothing, and a missing input fails them.
 .PHONY: scan-shift xcheck vt-mix vt-mix-recovered own-checks own-checks-fail
 
-OWN_DIR := $(BUILD)/own
+OWN_DIR := $(abspath $(BUILD))/own
 
 # A simulation passes on exit status 0 with the bench's pass line in its
 # log, and shows its first findings otherwise.

@@ -19,8 +19,8 @@ NORTH_PINS = "s_axis_"
 SOUTH_PINS = "m_axis_"
 CLK_CHAINS = 7
 SCAN_FLOPS = re.compile(r"^SDFH")
-BUFFERS = re.compile(r"^(BUF|HB)")
-INVERTERS = re.compile(r"^INV")
+BUFFERS = re.compile(r"^(BUF|HB|CKBUF)")
+INVERTERS = re.compile(r"^(INV|CKINV)")
 
 failures = []
 
