@@ -114,7 +114,7 @@ $(FLOW_DIR)/4_place.stamp: $(FLOW_DIR)/3_scan.stamp FORCE
 	@cat $(REPORT_DIR)/timing.txt
 
 # layout stages from the clock tree on, with both corners loaded
-.PHONY: cts route finish gds views picture-final signoff-full signoff
+.PHONY: cts route finish gds views picture-final signoff-full signoff pin-order
 
 LAYOUT_CORNERS := flow/settings.tcl flow/corners.tcl flow/read_constraints.tcl constraints/prach_func.sdc \
 	flow/timing_report.tcl
@@ -183,9 +183,13 @@ picture-final: $(FLOW_DIR)/7_finish.stamp
 signoff-full: $(FLOW_DIR)/8_gds.stamp
 	signoff run signoff/prach.toml -j 6 -D build=$(BUILD) --out $(BUILD)/signoff $(RECORD)
 
+# pin order along each edge, for the neighbors
+pin-order: $(FLOW_DIR)/7_finish.stamp
+	python3 scripts/pin_order.py $(FLOW_DIR)/final.def --out $(FLOW_DIR)/pin_order.txt
+
 # The whole sign-off: the layout to GDS and views, the sign-off command and
 # the project's own checks. Both parts run, and either failing fails it.
-signoff: $(FLOW_DIR)/8_gds.stamp $(FLOW_DIR)/9_views.stamp
+signoff: $(FLOW_DIR)/8_gds.stamp $(FLOW_DIR)/9_views.stamp pin-order
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-full || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

@@ -96,10 +96,16 @@ estimate after the clock  about 87,000   about 85,000   about 1,700 macro
 tree and hold repair                                    inputs with three hold
                                                         buffers each, and the
                                                         tree
+routed cells (R2)                        81,216         455 clock buffers,
+                                                        about 2,800 hold
+                                                        buffers; 71,425 after
+                                                        synthesis
 ========================  =============  =============  ======================
 
 We run the spatial transform at half rate (``SPATIAL_MACS = 4``, one beam every
-two cycles), which is nearest the planned size. The largest departures from
+two cycles), which is nearest the planned size. The routed count confirms the
+choice: at 81,216 cells the block is 62% over the planned 50,000, and full
+rate would add about 7,000 more. The largest departures from
 the unit estimates are the detector (7,300 cells against 3,000, from 16
 windows with a running and a held peak of 40 bits each), the report FIFO
 (3,900 against 500, 16 words of 65 bits in flip-flops), the ingress (6,500
@@ -110,3 +116,16 @@ azimuth products of the spatial transform could be shared between the four
 beams whose coefficients differ by a factor of -j, which would remove about
 three quarters of its multipliers at the same throughput. That is an
 architecture change and has not been made.
+
+Hand-off views
+--------------
+
+``make signoff`` leaves these in ``build/flow/``: ``prach.gds``,
+``prach.lef`` (abstract), ``prach_slow.lib`` and ``prach_fast.lib`` (each
+written in a session with only its corner loaded), ``final.v``,
+``prach_slow.spef`` and ``prach_fast.spef``, ``prach.sdc`` and
+``pin_order.txt``. The pin order lists every signal pin by edge, west to east
+on the north and south edges and south to north on the west edge, with its
+position. The pin placer orders the bits of a bus for wire length, not by
+index, so the neighbors' pins must follow that list. Run R2 has 67 pins on
+the north edge, 67 on the south edge and 115 on the west edge.

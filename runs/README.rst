@@ -1,0 +1,21 @@
+Runs
+====
+
+One row a run that decided something. Slack is on ``clk`` at the slow corner
+for setup and at the fast corner for hold (from the clock tree on), in ps.
+Overflow is global-route overflow, DRC the router's final markers. Cells are
+placed standard cells without taps, fill and decap. Each run's record is in
+its folder.
+
+=====  =======  ===========  ======  =======  ======  ========  =====  ==========  ======
+run    commit   stage        WNS     TNS      hold    overflow  DRC    area um2    cells
+=====  =======  ===========  ======  =======  ======  ========  =====  ==========  ======
+P1     3bc829d  placement    -110.5  -1,273   +21.4                    29,652      79,219
+P2a    df5136c  placement    -40.3   -128.5   +20.9                    30,642
+P2b    203c21f  placement    -221.6  -972.7   +29.2
+R1     df5136c  routed       +22.0   0        +7.4    0         17     51,147 die  79,974
+R2     203c21f  routed       +33.2   0        +8.4    0         0      51,260 die  81,216
+=====  =======  ===========  ======  =======  ======  ========  =====  ==========  ======
+
+The sign-off command's own table of figures is ``runs/signoff.csv``, written
+by ``make signoff RECORD=--record``.
