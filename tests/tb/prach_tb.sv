@@ -327,6 +327,32 @@ module prach_tb;
         occasion_start = 1'b0;
     endtask
 
+    // occasion_start against the armed occasion's first beat, the beat
+    // accepted in the cycle of the pulse (delay 0) or in the cycle after it
+    task automatic pulse_occasion_start_at_first_beat(input int delay);
+        int taken;
+
+        @(posedge clk);
+        taken = beats_accepted;
+        if (delay == 0) begin
+            stream_next = 0;
+            stream_end = 1;
+        end
+        @(negedge clk);
+        occasion_start = 1'b1;
+        if (delay == 1) begin
+            @(posedge clk);
+            stream_next = 0;
+            stream_end = 1;
+        end
+        @(negedge clk);
+        occasion_start = 1'b0;
+        if (delay == 1)
+            @(negedge clk);
+        if (beats_accepted != taken + 1)
+            abort($sformatf("the first beat was not accepted %0d cycles after occasion_start", delay));
+    endtask
+
     // report monitor
     bit          report_ready = 1'b0;
     bit          reports_open = 1'b0;
@@ -1790,7 +1816,9 @@ module prach_tb;
     endtask
 
     task automatic test_errors;
-        longint start;
+        longint      start;
+        logic [31:0] value;
+        string       meeting;
 
         prepare_case("single");
         queue_clear();
@@ -1846,6 +1874,34 @@ module prach_tb;
         wait_clk(20);
         check_state(STATE_IDLE, "after the drain");
         check_counters(1, expected_main_count, 0, 24 + 200 + 10, 3, 1, 2, 1);
+
+        // the case's tlast flags back
+        beats[100][64] = 1'b0;
+        beats[500][64] = 1'b0;
+        beats[REPETITION_BEATS - 1][64] = 1'b1;
+
+        // occasion_start in ARMED with the armed occasion's first beat, in the
+        // cycle of the pulse and in the cycle after it: the beat goes with the
+        // abandoned occasion, and the new one waits for its own first beat
+        for (int delay = 0; delay < 2; delay++) begin
+            meeting = delay == 0 ? "in the cycle of occasion_start" : "in the cycle after occasion_start";
+            clear_counters();
+            pulse_occasion_start();
+            wait_clk(16);
+            check_state(STATE_ARMED, "before occasion_start meets the first beat");
+            open_reports();
+            pulse_occasion_start_at_first_beat(delay);
+            wait_clk(16);
+            read_state(value);
+            if (value[1:0] !== STATE_ARMED || value[7:4] !== 4'd0)
+                fail($sformatf("STATE reads %h with the armed occasion's first beat %s, expected ARMED at repetition 0",
+                               value, meeting));
+            stream(0, beat_lines);
+            wait_occasion_end();
+            check_reports_exact($sformatf("occasion after a first beat %s", meeting));
+            reports_open = 1'b0;
+            check_counters(1, expected_main_count, 0, 0, 0, 0, 1, 0);
+        end
     endtask
 
     // run selection, one process a run
