@@ -38,7 +38,7 @@ export THREADS USE_SLVT PLATFORM_DIR REPORT_DIR
 
 include tools/flow.mk
 
-.PHONY: all synth floorplan pdn scan place ci ci-flow eqcheck early unit-tests \
+.PHONY: all synth floorplan pdn scan place ci ci-flow equivalence early unit-tests \
 	check-floorplan check-floorplan-fails picture signoff-ci clean FORCE
 
 all: place
@@ -202,7 +202,7 @@ ci-flow: $(FLOW_DIR)/4_place.stamp
 	@echo "ci-flow: passed"
 
 # the placed netlist against the RTL
-eqcheck: $(FLOW_DIR)/4_place.stamp
+equivalence: $(FLOW_DIR)/4_place.stamp
 	$(EQUIV_CHECK)
 
 # sign-off's early checks on the placed layout

@@ -30,7 +30,7 @@ step cases-current python3 model/gen_cases.py --check
 step units make unit-tests
 step signoff-bench make signoff-ci
 step flow make ci-flow
-step equivalence make eqcheck
+step equivalence make equivalence
 step early make early
 step floorplan make check-floorplan
 step xcheck make xcheck
