@@ -80,3 +80,15 @@ max = 17792
 [[goal]]
 figure = "bench_drain_cycles"
 max = 70000
+
+# outline fixed at RTL freeze: 54% starting utilization of the frozen
+# netlist in a 3:1 strip, 392.256 x 130.680 um
+[[goal]]
+figure = "die_area_um2"
+max = 51261
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 2.97
+max = 3.03
