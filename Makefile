@@ -228,10 +228,15 @@ check-floorplan-fails: $(FLOW_DIR)/4_place.stamp
 	@mkdir -p $(BROKEN_DIR)
 	@sed -E '0,/ fakeram7_256x256 \+ FIXED \( ([0-9]+) ([0-9]+) \) (N|FN)/s// fakeram7_256x256 + FIXED ( \1 \2 ) S/' \
 		$(FLOW_DIR)/placed.def > $(BROKEN_DIR)/rotated.def
-	@awk '/^ *- s_axis_tvalid \+ NET/ { pin = 1 } pin && /\+ PLACED/ { sub(/ [0-9]+ \) N ;/, " 42 ) N ;"); pin = 0 } { print }' \
+	@awk '/^ *- s_axis_tvalid \+ NET/ { pin = 1 } pin && /\+ (PLACED|FIXED)/ { sub(/ [0-9]+ \) N ;/, " 42 ) N ;"); pin = 0 } { print }' \
 		$(FLOW_DIR)/placed.def > $(BROKEN_DIR)/moved_pin.def
+	@awk 'NR == FNR { if (/^ *- s_axis_tdata\[[34]\] \+ NET/) bit = $$2; \
+		else if (bit != "" && match($$0, /\( -?[0-9]+ -?[0-9]+ \)/) && /(PLACED|FIXED)/) { at[bit] = substr($$0, RSTART, RLENGTH); bit = "" } next } \
+		/^ *- s_axis_tdata\[[34]\] \+ NET/ { bit = ($$2 == "s_axis_tdata[3]") ? "s_axis_tdata[4]" : "s_axis_tdata[3]" } \
+		bit != "" && /(PLACED|FIXED)/ { sub(/\( -?[0-9]+ -?[0-9]+ \)/, at[bit]); bit = "" } { print }' \
+		$(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.def > $(BROKEN_DIR)/swapped_pins.def
 	@sed -E '/^0 5 /d' $(FLOW_DIR)/scan_chains.txt > $(BROKEN_DIR)/chains.txt
-	@for case in rotated:orientation moved_pin:pin-side; do \
+	@for case in rotated:orientation moved_pin:pin-side swapped_pins:pin-order; do \
 		name=$${case%%:*}; expect=$${case##*:}; \
 		if $(CHECK_FLOORPLAN) --def $(BROKEN_DIR)/$$name.def > $(BROKEN_DIR)/$$name.log 2>&1; then \
 			echo "$$name: the check passed a broken layout"; exit 1; fi; \

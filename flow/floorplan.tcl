@@ -83,12 +83,13 @@ proc zone_cells {zone} {
     return $found
 }
 
-# Outline at the starting utilization, 3:1, in pairs of rows and in steps
-# of 0.432 um, where the sites (0.054) meet the M5 tracks (0.048)
+# The fixed outline, which must still give the starting utilization
 set grid_x 0.432
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-set die_height [expr {round(sqrt($core_area / $aspect_ratio) / (2 * $row_height)) * 2 * $row_height}]
-set die_width [expr {round($core_area / $die_height / $grid_x) * $grid_x}]
+set start_utilization [expr {($cell_area + $macro_area) / ($die_width * $die_height)}]
+if {abs($start_utilization - $core_utilization) > 0.005} {
+    error [format "the netlist fills %.1f%% of the fixed outline, planned %.1f%%" \
+        [expr {100 * $start_utilization}] [expr {100 * $core_utilization}]]
+}
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
@@ -273,31 +274,119 @@ foreach box $macro_boxes {
     }
 }
 
-# pins: ingress north over zone B, reports south between the zone D
-# macros, everything else west
+# Pins, in bus order at a fixed pitch: ingress north over the middle of
+# zone B, reports south between the zone D macros, the rest west. Each
+# pin sits on a track of its layer.
 proc port_names {patterns} {
-    lsort -dictionary [lmap port [get_ports $patterns] { get_full_name $port }]
-}
-set north_names [port_names $north_pins]
-set south_names [port_names $south_pins]
-set west_names {}
-foreach name [port_names *] {
-    if {$name ni $north_names && $name ni $south_names} {
-        lappend west_names $name
+    set names {}
+    foreach pattern $patterns {
+        set found [lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]]
+        if {![llength $found]} {
+            error "no port matches $pattern"
+        }
+        lappend names {*}$found
     }
+    return $names
 }
-set_io_pin_constraint -pin_names $north_names -region top:[expr {$zone_a + 2.0}]-[expr {$zone_a + $zone_b - 2.0}]
-set_io_pin_constraint -pin_names $south_names -region bottom:[expr {$root_end + $macro_halo + 2.0}]-[expr {$peak_x - $macro_halo - 2.0}]
-set_io_pin_constraint -pin_names $west_names -region left:*
+
+proc on_track {value offset pitch} {
+    expr {$offset + ceil(($value - $offset) / $pitch - 1e-9) * $pitch}
+}
+
+# The slots of $count pins from $start on, a pitch apart, stepping over
+# the blocked spans
+proc pin_slots {count start pitch offset track blocked} {
+    set slots {}
+    set position [on_track $start $offset $track]
+    while {[llength $slots] < $count} {
+        set clear 1
+        foreach span $blocked {
+            lassign $span low high
+            if {$position > $low && $position < $high} {
+                set position [on_track $high $offset $track]
+                set clear 0
+                break
+            }
+        }
+        if {$clear} {
+            lappend slots $position
+            set position [on_track [expr {$position + $pitch}] $offset $track]
+        }
+    }
+    return $slots
+}
+
+# The same slots, centred on $middle
+proc centred_slots {count middle pitch offset track blocked} {
+    set trial [pin_slots $count 0.0 $pitch $offset $track {}]
+    set start [expr {$middle - ([lindex $trial end] - [lindex $trial 0]) / 2.0}]
+    pin_slots $count $start $pitch $offset $track $blocked
+}
+
 # The north and south pins are on M5, like the VDD and VSS straps, so no
 # pin may sit under a strap pair.
 lassign $m5_strap strap_width strap_spacing strap_pitch strap_offset
+set strap_spans {}
 for {set x $strap_offset} {$x < $die_width} {set x [expr {$x + $strap_pitch}]} {
-    set span [expr {$x - $strap_width / 2 - 0.15}]-[expr {$x + 1.5 * $strap_width + $strap_spacing + 0.15}]
-    exclude_io_pin_region -region top:$span
-    exclude_io_pin_region -region bottom:$span
+    lappend strap_spans [list [expr {$x - $strap_width / 2 - 0.15}] [expr {$x + 1.5 * $strap_width + $strap_spacing + 0.15}]]
 }
-place_pins -hor_layers $pin_layer_west -ver_layers $pin_layer_north_south -corner_avoidance 2
+set m5_track_offset 0.012
+set m5_track_pitch 0.048
+set m4_track_offset 0.012
+set m4_track_pitch 0.048
+
+proc place_row {names slots edge} {
+    lassign $::pin_size_north_south width height
+    set y [expr {$edge eq "north" ? $::die_height - $height / 2 : $height / 2}]
+    foreach name $names x $slots {
+        place_pin -pin_name $name -layer $::pin_layer_north_south -location [list $x $y] \
+            -pin_size $::pin_size_north_south
+    }
+    return [format "%s %s %.3f-%.3f" $edge $::pin_layer_north_south [lindex $slots 0] [lindex $slots end]]
+}
+
+set pin_spans {}
+set north_names [port_names $north_pins]
+set north_slots [centred_slots [llength $north_names] [expr {$zone_a + $zone_b / 2.0}] \
+    $north_south_pin_pitch $m5_track_offset $m5_track_pitch $strap_spans]
+if {[lindex $north_slots 0] < $zone_a + 2.0 || [lindex $north_slots end] > $zone_a + $zone_b - 2.0} {
+    error "the north pins overrun zone B"
+}
+lappend pin_spans [place_row $north_names $north_slots north]
+
+set south_low [expr {$root_end + $macro_halo + 2.0}]
+set south_high [expr {$peak_x - $macro_halo - 2.0}]
+set south_names [port_names $south_pins]
+set south_slots [centred_slots [llength $south_names] [expr {($south_low + $south_high) / 2.0}] \
+    $north_south_pin_pitch $m5_track_offset $m5_track_pitch $strap_spans]
+if {[lindex $south_slots 0] < $south_low || [lindex $south_slots end] > $south_high} {
+    error "the south pins overrun the gap between the zone D macros"
+}
+lappend pin_spans [place_row $south_names $south_slots south]
+
+# West, north to south, a gap between interfaces, centred on the edge
+set west_count 0
+set west_length 0.0
+dict for {group patterns} $west_groups {
+    set west_names($group) [port_names $patterns]
+    incr west_count [llength $west_names($group)]
+    set west_length [expr {$west_length + [llength $west_names($group)] * $west_pin_pitch + $west_group_gap}]
+}
+if {$west_count + [llength $north_names] + [llength $south_names] != [llength [get_ports *]]} {
+    error "the pin groups do not name every port exactly once"
+}
+set y [expr {($die_height + $west_length - $west_group_gap) / 2.0}]
+set x [expr {[lindex $pin_size_west 0] / 2}]
+dict for {group patterns} $west_groups {
+    set top [set y [expr {$m4_track_offset + floor(($y - $m4_track_offset) / $m4_track_pitch) * $m4_track_pitch}]]
+    foreach name $west_names($group) {
+        place_pin -pin_name $name -layer $pin_layer_west -location [list $x $y] -pin_size $pin_size_west
+        set bottom $y
+        set y [expr {$y - $west_pin_pitch}]
+    }
+    lappend pin_spans [format "west %s %s %.3f-%.3f" $pin_layer_west $group $top $bottom]
+    set y [expr {$y + $west_pin_pitch - $west_group_gap}]
+}
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -324,7 +413,10 @@ foreach unit [lsort [dict keys $unit_cells]] {
 puts $report [format "die_um %.3f %.3f" $die_width $die_height]
 puts $report [format "cell_area_um2 %.1f" $cell_area]
 puts $report [format "macro_area_um2 %.1f" $macro_area]
-puts $report [format "start_utilization %.3f" [expr {($cell_area + $macro_area) / ($die_width * $die_height)}]]
+puts $report [format "start_utilization %.3f" $start_utilization]
+foreach span $pin_spans {
+    puts $report "pins $span"
+}
 puts $report [format "zones_um %.1f %.1f %.1f %.1f" $zone_a $zone_b [expr {$die_width - $zone_a - $zone_b - $zone_d}] $zone_d]
 dict for {zone box} $zone_boxes {
     lassign $box x0 y0 x1 y1

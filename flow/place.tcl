@@ -4,15 +4,34 @@ source flow/setup.tcl
 source flow/read_constraints.tcl
 
 global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density
+
+# The fence of zone A has served global placement, which put the bus side
+# next to its pins. Repair would put its buffers into the group of the
+# cells on a net and rewire fenced gates to loads far outside, and
+# legalizing would then pull them into the fence (one cell of the report
+# path moved 290 um west in run P3). So the group is emptied here.
+foreach group [[ord::get_db_block] getGroups] {
+    foreach inst [$group getInsts] {
+        $group removeInst $inst
+    }
+}
 buffer_ports
 estimate_parasitics -placement
 repair_design
 
 # Setup is repaired with scan_en held low, as in the functional mode, so
-# that paths through the scan muxes are timed as they run.
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup
-unset_case_analysis [get_ports scan_en]
+# that paths through the scan muxes are timed as they run. The timing
+# repair's rebuffering can leave chains of small inverters with slow
+# stages on a fan-out, so design repair runs again after it and mends
+# their slew, and timing repair follows once more.
+proc repair_setup {} {
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup
+    unset_case_analysis [get_ports scan_en]
+}
+repair_setup
+repair_design
+repair_setup
 detailed_placement
 check_placement
 

@@ -1,8 +1,12 @@
 # Layout settings of prach, by stage
 
-# floorplan
+# Floorplan. The outline is fixed at RTL freeze: 54% starting utilization
+# of the frozen netlist in a 3:1 strip, on pairs of rows and on the 0.432 um
+# grid where the sites meet the M5 tracks.
 set core_utilization 0.54
 set aspect_ratio 3.0
+set die_width 392.256
+set die_height 130.680
 set row_height 0.270
 set site_width 0.054
 set macro_halo 2.0
@@ -25,11 +29,24 @@ set zone_density 0.55
 set zone_a_least 10.0
 set fenced_zones {A}
 
-# pins
+# Pins in the order that the neighbours' buses take. North and south run
+# west to east with bit 0 first, west runs north to south by interface.
 set pin_layer_west M4
 set pin_layer_north_south M5
-set north_pins {s_axis_*}
-set south_pins {m_axis_*}
+set north_pins {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tready}
+set south_pins {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tready}
+set west_groups {
+    ahb {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hwrite
+         ahb_hready ahb_hwdata[*] ahb_hrdata[*] ahb_hreadyout ahb_hresp}
+    strobe {occasion_start}
+    clocks {hclk hresetn clk rst_n}
+    scan {scan_en scan_in[*] scan_out[*]}
+}
+set north_south_pin_pitch 0.384
+set west_pin_pitch 0.576
+set west_group_gap 2.304
+set pin_size_north_south {0.024 0.084}
+set pin_size_west {0.084 0.024}
 
 # routing
 set signal_layers M2-M7
@@ -52,8 +69,11 @@ set scan_chains 8
 set scan_clk_chains 7
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
-# placement
+# Placement. Repairs hold every data net to a slew of 120 ps at the slow
+# corner, well inside the library's 320 ps, so that the timing repair
+# starts from stages that it can size and builds no slow inverter chains.
 set place_density 0.62
+set max_data_slew 120
 
 # corners of the stages from the clock tree on, with their Liberty tags
 set corner_tags {slow SS fast FF}

@@ -9,6 +9,7 @@ import sys
 # targets of the specification
 ASPECT_RATIO = 3.0
 START_UTILIZATION = 0.54
+DIE_UM = (392.256, 130.680)
 NARROW_GAP_UM = 14.0
 SIGNAL_TOP_LAYER = "M7"
 SUPPLY_TOP_LAYER = "M9"
@@ -17,6 +18,18 @@ MACRO_COUNT = {"fakeram7_256x256": 5, "fakeram_256x128": 2,
 LEGAL_ORIENTATIONS = {"N", "FN"}
 NORTH_PINS = "s_axis_"
 SOUTH_PINS = "m_axis_"
+
+# pin order of the integration notes: north and south west to east, west
+# north to south
+NORTH_ORDER = ["s_axis_tdata[%d]" % bit for bit in range(64)] + ["s_axis_tvalid", "s_axis_tlast", "s_axis_tready"]
+SOUTH_ORDER = ["m_axis_tdata[%d]" % bit for bit in range(64)] + ["m_axis_tvalid", "m_axis_tlast", "m_axis_tready"]
+WEST_ORDER = (["ahb_hsel"] + ["ahb_haddr[%d]" % bit for bit in range(12)]
+              + ["ahb_htrans[%d]" % bit for bit in range(2)] + ["ahb_hsize[%d]" % bit for bit in range(3)]
+              + ["ahb_hburst[%d]" % bit for bit in range(3)] + ["ahb_hprot[%d]" % bit for bit in range(4)]
+              + ["ahb_hwrite", "ahb_hready"] + ["ahb_hwdata[%d]" % bit for bit in range(32)]
+              + ["ahb_hrdata[%d]" % bit for bit in range(32)] + ["ahb_hreadyout", "ahb_hresp"]
+              + ["occasion_start", "hclk", "hresetn", "clk", "rst_n", "scan_en"]
+              + ["scan_in[%d]" % bit for bit in range(8)] + ["scan_out[%d]" % bit for bit in range(8)])
 CLK_CHAINS = 7
 SCAN_FLOPS = re.compile(r"^SDFH")
 BUFFERS = re.compile(r"^(BUF|HB|CKBUF)")
@@ -173,8 +186,9 @@ def main():
 
     # outline and utilization
     ratio = width / height
-    report(abs(ratio - ASPECT_RATIO) <= 0.01 and float(settings["aspect_ratio"]) == ASPECT_RATIO,
-           "outline", "%.1f x %.1f um, %.3f:1" % (width, height, ratio))
+    fixed = all(abs(a - b) < 1e-6 for a, b in zip((width, height), DIE_UM))
+    report(fixed and abs(ratio - ASPECT_RATIO) <= 0.01 and float(settings["aspect_ratio"]) == ASPECT_RATIO,
+           "outline", "%.3f x %.3f um, %.3f:1, fixed at %.3f x %.3f" % (width, height, ratio, *DIE_UM))
     cell_area = float(plan["cell_area_um2"][0][0])
     start = (cell_area + float(plan["macro_area_um2"][0][0])) / (width * height)
     same_netlist = abs(cell_area / float(counts["cell_area_um2"][0][0]) - 1) < 0.02
@@ -308,6 +322,28 @@ def main():
             misplaced.append("%s at (%.1f, %.1f)" % (name, x, y))
     report(not misplaced, "pin-side", "ingress north over zone B, reports south under zone D, the rest west"
            + ("; misplaced: " + ", ".join(misplaced[:5]) if misplaced else ""))
+    # every pin of each edge, in the stated order
+    edges = {"north": [], "south": [], "west": []}
+    for name, pin in design["pins"].items():
+        x, y = pin["x"] / dbu, pin["y"] / dbu
+        if pin["special"]:
+            continue
+        if abs(y - die[3]) < tolerance:
+            edges["north"].append((x, name))
+        elif abs(y - die[1]) < tolerance:
+            edges["south"].append((x, name))
+        elif abs(x - die[0]) < tolerance:
+            edges["west"].append((-y, name))
+    wrong_order = []
+    for edge, order in (("north", NORTH_ORDER), ("south", SOUTH_ORDER), ("west", WEST_ORDER)):
+        names = [name for _, name in sorted(edges[edge])]
+        if names != order:
+            first = next(i for i in range(max(len(names), len(order)))
+                         if i >= len(names) or i >= len(order) or names[i] != order[i])
+            wrong_order.append("%s pin %d is %s, not %s" % (edge, first, names[first] if first < len(names) else "missing",
+                                                          order[first] if first < len(order) else "none"))
+    report(not wrong_order, "pin-order", "north, south and west in the stated order"
+           + ("; " + ", ".join(wrong_order) if wrong_order else ""))
     report(not layers, "pin-layer", "signal pins up to %s, supply pins on %s" % (SIGNAL_TOP_LAYER, SUPPLY_TOP_LAYER)
            + ("; wrong: " + " ".join(layers[:5]) if layers else ""))
 
