@@ -195,6 +195,20 @@ signoff: $(FLOW_DIR)/8_gds.stamp $(FLOW_DIR)/9_views.stamp pin-order
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+# The flow's static drop analysis on the flow's and on sign-off's basis,
+# with the workload's power from the last sign-off run (run record IR1)
+IR_DIR := $(BUILD)/ir
+
+.PHONY: ir-compare
+ir-compare: $(FLOW_DIR)/7_finish.stamp
+	@test -f $(BUILD)/signoff/power/instances.tsv || { echo "ir-compare: needs the workload's power from make signoff"; exit 1; }
+	@mkdir -p $(IR_DIR)
+	@DB_IN=$(FLOW_DIR)/7_finish.odb SPEF_IN=$(FLOW_DIR)/prach_slow.spef SIGNOFF_DIR=$(BUILD)/signoff \
+		REPORT_DIR=$(IR_DIR) $(LAYOUT_RUN) flow/ir_compare.tcl > $(IR_DIR)/ir_compare.log 2>&1 \
+		|| { tail -30 $(IR_DIR)/ir_compare.log; echo "$(IR_DIR)/ir_compare.log: failed"; exit 1; }
+	@if grep -E '$(LAYOUT_FATAL)' $(IR_DIR)/ir_compare.log; then echo "$(IR_DIR)/ir_compare.log: fatal messages above"; exit 1; fi
+	@cat $(IR_DIR)/ir_summary.txt
+
 # CI: the flow through placement, with no unconstrained endpoint
 ci-flow: $(FLOW_DIR)/4_place.stamp
 	@if grep -E '$(UNCONSTRAINED)' $(REPORT_DIR)/check_setup.txt; then \

@@ -19,3 +19,7 @@ R2     203c21f  routed       +33.2   0        +8.4    0         0      51,260 di
 
 The sign-off command's own table of figures is ``runs/signoff.csv``, written
 by ``make signoff RECORD=--record``.
+
+Runs that judge one part of a layout rather than build one have a record
+but no row: ``ir1`` compares the flow's static drop analysis with sign-off's
+on run R2's database (``make ir-compare``).
