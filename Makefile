@@ -37,6 +37,7 @@ LIBERTY := $(foreach vt,RVT LVT SLVT,\
 export THREADS USE_SLVT PLATFORM_DIR REPORT_DIR
 
 include tools/flow.mk
+include flow/handoff.mk
 
 .PHONY: all synth floorplan pdn scan place ci ci-flow equivalence early unit-tests \
 	check-floorplan check-floorplan-fails picture signoff-ci clean FORCE
@@ -277,7 +278,7 @@ picture: $(FLOW_DIR)/4_place.stamp
 	@ls -l $(FLOW_DIR)/placed.png
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(BUILD)/signoff-early $(BROKEN_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(BUILD)/signoff-early $(BROKEN_DIR) $(HANDOFF_DIR) $(HANDOFF_WORK)
 
 FORCE:
 

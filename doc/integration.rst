@@ -84,23 +84,23 @@ Size
 The plan sized the design at about 50,000 placed cells. The trial netlist is
 larger at both values of the sizing parameter.
 
-========================  =============  =============  ======================
-count (run)               SPATIAL_MACS 8 SPATIAL_MACS 4 note
-========================  =============  =============  ======================
-synthesized cells (P1)    78,757         71,946         flip-flops 15,401 and
-                                                        14,990
-placed cells (P1)                        79,219         without 4,034 tap
-                                                        cells; 7,899 repair
-                                                        buffers and inverters
-estimate after the clock  about 87,000   about 85,000   about 1,700 macro
-tree and hold repair                                    inputs with three hold
-                                                        buffers each, and the
-                                                        tree
-routed cells (R2)                        81,216         455 clock buffers,
-                                                        about 2,800 hold
-                                                        buffers; 71,425 after
-                                                        synthesis
-========================  =============  =============  ======================
+========================  ==============  ==============  ======================
+count (run)               SPATIAL_MACS 8  SPATIAL_MACS 4  note
+========================  ==============  ==============  ======================
+synthesized cells (P1)    78,757          71,946          flip-flops 15,401 and
+                                                          14,990
+placed cells (P1)                         79,219          without 4,034 tap
+                                                          cells; 7,899 repair
+                                                          buffers and inverters
+estimate after the clock  about 87,000    about 85,000    about 1,700 macro
+tree and hold repair                                      inputs with three hold
+                                                          buffers each, and the
+                                                          tree
+routed cells (R2)                         81,216          455 clock buffers,
+                                                          about 2,800 hold
+                                                          buffers; 71,425 after
+                                                          synthesis
+========================  ==============  ==============  ======================
 
 We run the spatial transform at half rate (``SPATIAL_MACS = 4``, one beam every
 two cycles), which is nearest the planned size. The routed count confirms the
@@ -120,12 +120,127 @@ architecture change and has not been made.
 Hand-off views
 --------------
 
-``make signoff`` leaves these in ``build/flow/``: ``prach.gds``,
-``prach.lef`` (abstract), ``prach_slow.lib`` and ``prach_fast.lib`` (each
-written in a session with only its corner loaded), ``final.v``,
-``prach_slow.spef`` and ``prach_fast.spef``, ``prach.sdc`` and
-``pin_order.txt``. The pin order lists every signal pin by edge, west to east
-on the north and south edges and south to north on the west edge, with its
-position. The pin placer orders the bits of a bus for wire length, not by
-index, so the neighbors' pins must follow that list. Run R2 has 67 pins on
-the north edge, 67 on the south edge and 115 on the west edge.
+``make handoff`` writes the views of one routed database into
+``build/handoff/``. The database is the leakage recovery's by default, and the
+make variables ``HANDOFF_DB``, ``HANDOFF_DEF``, ``HANDOFF_NETLIST``,
+``HANDOFF_GDS`` and ``HANDOFF_SPEF_DIR`` name another. ``views.txt`` in the
+same folder lists every file with its corner, its sha256 and where it came
+from, and starts with the sha256 of the database. SS is the slow corner
+(0.63 V, 100 C) and FF the fast one (0.77 V, 0 C).
+
+===================  ======  ================================================
+file                 corner  how it is made
+===================  ======  ================================================
+``prach.gds``        all     the final DEF merged with the kit's cell
+                             layouts. The nine macros stay empty cells, which
+                             the top's merge must fill
+``prach.v``          all     the routed netlist, without tap, filler and decap
+                             cells
+``prach_ss.spef``    SS      extraction of the routed database
+``prach_ff.spef``    FF      the same extraction, since the kit has one set
+                             of rules
+``prach_func.sdc``   all     the functional constraints, copied as they are
+``prach_shift.sdc``  all     the scan shift constraints, copied as they are
+``prach.lef``        all     abstract with the signal pins, the supply pins on
+                             M9 and obstructions over M1 to M9
+``prach_ss.lib``     SS      timing model of the functional mode, written
+                             with only the SS libraries loaded and the SS
+                             SPEF read
+``prach_ff.lib``     FF      the same at FF
+``pin_order.txt``    all     signal pins by edge, in order along the edge,
+                             from the final DEF
+===================  ======  ================================================
+
+Each timing model is written in a session of its own corner, because with
+both corners loaded the FF model came out with the SS minimum period of
+``clk`` (883.9 ps for 536.9 ps). The models are written from a copy of the
+functional constraints without ``set_driving_cell``, so that no port driver is
+counted into their arcs, since the top times its own drivers. ``make handoff``
+then compares the two models and fails unless the FF model is faster in the
+clock-to-output of ``m_axis_tdata`` and in the minimum periods of ``clk`` and
+``hclk``. ``make handoff-check-fails`` gives it the SS model in place of the
+FF one, which must fail. The models leave out exceptions given with
+``-through`` or ``-to``, so they can be tighter than the block.
+
+The constraints are the project's own files rather than an SDC written back
+by the layout tool after the tree. They are what sign-off reads, one session
+for each mode and corner, and they keep the reason of every exception. The
+written-back SDC names the SS library in each ``set_driving_cell``, so it does
+not read with the FF libraries alone, and it fixes one reference register for
+the port budgets at every corner. The copies find the register nearest the
+mean clock arrival when they are read. Read them as sign-off does: with the
+block's netlist and the SPEF of one corner, ``::clock_tree_built`` set to 1
+and ``/opt/signoff/sdc.tcl`` in place. Without ``::clock_tree_built`` the
+clocks stay ideal and the budgets count from the clock ports.
+
+Timing at the top
+~~~~~~~~~~~~~~~~~
+
+These figures come from the views of run R2's routed database, with 0 ps
+transition at the ports and 4 fF on the outputs, and from sign-off of that
+run. Latency, clock-to-output and setup and hold at the ports count from the
+edge at the ``clk`` port, as a range over the bits.
+
+=================================================  ===============  ===============
+figure                                             SS               FF
+=================================================  ===============  ===============
+``clk`` latency, port to registers (views)         328 to 392 ps    203 to 243 ps
+``clk`` mean arrival at registers (sign-off)       378 ps           228 ps
+``hclk`` mean arrival at registers (sign-off)      118 ps           68 ps
+``m_axis_tdata`` clock-to-output                   491 to 624 ps    284 to 338 ps
+``s_axis_tdata`` setup                             -169 to -138 ps  -122 to -110 ps
+``s_axis_tdata`` hold                              230 to 250 ps    155 to 173 ps
+``clk`` minimum period                             883.9 ps         536.9 ps
+hold slack inside the block (sign-off)             +27.0 ps         +8.4 ps
+=================================================  ===============  ===============
+
+The port budgets of the specification (*Port budgets*) count from the mean
+clock arrival at the block's registers. The top's tree must therefore reach
+the ``clk`` port early by the block's own latency, 378 ps at SS and 228 ps at
+FF, so that the block's registers are clocked with those of the front end and
+the packetizer, and ``hclk`` early by 118 ps and 68 ps. The sign-off figures
+include the x4 buffer that drives each port in the block's constraints. The
+latency moves by 150 ps between the corners, so a top tree that is balanced
+at SS must be checked again at FF. The minimum period of ``clk`` passes
+through the SRAMs, whose views are typical only, so it is an estimate.
+
+The block leaves 8.4 ps of hold at FF. The models hold only the arcs at the
+ports, so the top must time the block flat (its netlist and the SPEF of each
+corner) at FF with the top's own clock tree, and drive ``clk`` and ``hclk``
+with at least an x4 buffer, as the block was closed with that slew.
+
+Supply
+~~~~~~
+
+The block's supply pins are its M9 straps, 1.6 um wide and over the full
+height: ``VSS`` at x = 1.2 + 21.6k um (19 straps) and ``VDD`` 3.6 um to the
+right of each but the last (18 straps). M8 carries the block's own mesh,
+and the abstract obstructs M1 to M9 over the whole block apart from these
+pins. The top feeds the straps from the Pad layer through V9, or continues them with its own M9 straps at the same
+positions across the north and south edges, which the pins reach. The
+block's static drop is 1.47% (10.3 mV, run R2) fed from every M9 strap. The
+top's drop up to the straps adds to it, so the top has 1.53% of the
+specification's 3% a rail left.
+
+Pins, resets and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pin order lists every signal pin by edge, west to east on the north and
+south edges and south to north on the west edge, with its position, and the
+neighbors' pins must follow that list. Run R2 has 67 pins on the north edge,
+67 on the south edge and 115 on the west edge. The layers and sides are in
+*Pins* above.
+
+The resets follow *Clocks and resets* above and the specification's
+*Clocks and resets* and *Reset of one domain alone*. ``rst_n`` may be
+asserted at any time, and inside the block its path from the port is bounded
+to one ``clk`` period. ``hresetn`` must be released on a rising edge of ``hclk``, and it is
+timed as an ``hclk`` input with the AHB-Lite budget. ``clk`` and ``hclk`` are
+asynchronous, and the block crosses between them only through its own
+synchronizers (specification, *Crossings*). Every port belongs to one of the
+two clocks, as *PRACH detector interface* (*Ports*) lists it, so the top must drive and
+sample each port on its own clock, with any other clock synchronized outside
+the block. The block bounds its crossings with ``set_max_delay`` and drops
+their hold checks, and the top's constraints must keep those bounds in flat
+timing: clock groups or full false paths between ``clk`` and ``hclk`` would
+remove them.
