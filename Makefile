@@ -271,9 +271,9 @@ ci:
 unit-tests:
 	scripts/unit_tests.sh $(BUILD)/unit
 
-# picture of the placed layout
+# picture of the placed layout, the floorplan as built with its pin spans
 picture: $(FLOW_DIR)/4_place.stamp
-	PICTURE_DEF=$(FLOW_DIR)/placed.def PICTURE_PNG=$(abspath $(FLOW_DIR))/placed.png PICTURE_WIDTH=2400 \
+	PICTURE_FLOORPLAN=1 PICTURE_DEF=$(FLOW_DIR)/placed.def PICTURE_PNG=$(abspath $(FLOW_DIR))/placed.png PICTURE_WIDTH=1600 \
 		$(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 	@ls -l $(FLOW_DIR)/placed.png
 

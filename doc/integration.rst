@@ -52,17 +52,41 @@ mouths carry 8 um soft blockages. No macro is rotated.
 Pins
 ----
 
-==========  ============  =====================================================
-edge        layer         pins
-==========  ============  =====================================================
-north       M5            ``s_axis_*``, over zone B
-south       M5            ``m_axis_*``, under zone D
-west        M4            ``clk``, ``hclk``, ``rst_n``, ``hresetn``, ``ahb_*``,
-                          ``occasion_start``, ``scan_*``
-==========  ============  =====================================================
+Every bus is placed in index order on the tracks of its layer, so that the
+front end and the packetizer can face it with their own pins in the same
+order. Positions are pin centers in um, along the edge from the die's
+south-west corner. The north and south pins step over the M5 strap pairs
+(every 5.4 um), so their pitch grows by one or two tracks there. The
+floorplan check fails when any edge's pins are out of this order, and
+``make handoff`` writes the positions of the layout as ``pin_order.txt``.
 
-Signals route on M2 to M7, clocks on M4 to M7. M8 and M9 carry only the power
-mesh, and the block's supply pins are on M9.
+======  =====  ==================================================  =========  ==================
+edge    layer  order                                               pitch      first to last
+======  =====  ==================================================  =========  ==================
+north   M5     west to east: ``s_axis_tdata[0]`` to ``[63]``,      0.384 um   23.868 to 51.228
+               ``s_axis_tvalid``, ``s_axis_tlast``,
+               ``s_axis_tready``
+south   M5     west to east: ``m_axis_tdata[0]`` to ``[63]``,      0.384 um   322.140 to 349.404
+               ``m_axis_tvalid``, ``m_axis_tlast``,
+               ``m_axis_tready``
+west    M4     north to south, AHB-Lite: ``ahb_hsel``,             0.576 um   101.916 to 48.924
+               ``ahb_haddr[0]`` to ``[11]``, ``ahb_htrans``,
+               ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot`` (e     h
+               from bit 0), ``ahb_hwrite``, ``ahb_hready``,
+               ``ahb_hwdata[0]`` to ``[31]``, ``ahb_hrdata[0]`
+               to ``[31]``, ``ahb_hreadyout``, ``ahb_hresp``
+west    M4     occasion strobe: ``occasion_start``                 0.576 um   46.620
+west    M4     clocks and resets: ``hclk``, ``hresetn``,           0.576 um   44.316 to 42.588
+               ``clk``, ``rst_n``
+west    M4     scan: ``scan_en``, ``scan_in[0]`` to ``[7]``,       0.576 um   40.284 to 31.068
+               ``scan_out[0]`` to ``[7]``
+======  =====  ==================================================  =========  ==================
+
+The north pins lie over the middle of zone B and the south pins in the gap
+between the root store and the peak store. The west groups are 2.304 um
+apart and centered on the edge. North and south pins are 0.024 x 0.084 um,
+west pins 0.084 x 0.024 um. Signals route on M2 to M7, clocks on M4 to M7.
+M8 and M9 carry only the power mesh, and the block's supply pins are on M9.
 
 Clocks and resets
 -----------------
@@ -225,11 +249,10 @@ specification's 3% a rail left.
 Pins, resets and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The pin order lists every signal pin by edge, west to east on the north and
-south edges and south to north on the west edge, with its position, and the
-neighbors' pins must follow that list. Run R2 has 67 pins on the north edge,
-67 on the south edge and 115 on the west edge. The layers and sides are in
-*Pins* above.
+The pin order (``pin_order.txt``) lists every signal pin by edge, west to
+east on the north and south edges and south to north on the west edge, with
+its position, as the layout has it. It must match the table in *Pins* above:
+67 pins on the north edge, 67 on the south edge and 115 on the west edge.
 
 The resets follow *Clocks and resets* above and the specification's
 *Clocks and resets* and *Reset of one domain alone*. ``rst_n`` may be

@@ -17,13 +17,14 @@ foreach group [[ord::get_db_block] getGroups] {
 }
 buffer_ports
 estimate_parasitics -placement
+set_max_transition $max_data_slew [current_design]
 repair_design
 
 # Setup is repaired with scan_en held low, as in the functional mode, so
 # that paths through the scan muxes are timed as they run. The timing
 # repair's rebuffering can leave chains of small inverters with slow
-# stages on a fan-out, so design repair runs again after it and mends
-# their slew, and timing repair follows once more.
+# stages on a fan-out (run P2b), so design repair runs again after it and
+# mends their slew, and timing repair follows once more.
 proc repair_setup {} {
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup

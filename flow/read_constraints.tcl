@@ -1,6 +1,5 @@
 # Constraints of the layout stages
 read_sdc constraints/prach_func.sdc
-set_max_transition $max_data_slew [current_design]
 
 # We let scan_en switch in the layout, so that the shift paths, which the
 # functional mode holds off, get their hold repair and scan_en its tree.

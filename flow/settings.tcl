@@ -69,11 +69,12 @@ set scan_chains 8
 set scan_clk_chains 7
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
-# Placement. Repairs hold every data net to a slew of 120 ps at the slow
-# corner, well inside the library's 320 ps, so that the timing repair
-# starts from stages that it can size and builds no slow inverter chains.
+# Placement. Its repairs hold every data net to a slew of 150 ps at the
+# slow corner, a sixth of the period and half the library's 320 ps, so that
+# no repair leaves a slow stage behind. Global placement keeps the library's
+# limit, since its own buffering would follow the tighter one everywhere.
 set place_density 0.62
-set max_data_slew 120
+set max_data_slew 150
 
 # corners of the stages from the clock tree on, with their Liberty tags
 set corner_tags {slow SS fast FF}
