@@ -12,7 +12,8 @@ run    commit   stage        WNS     TNS      hold    overflow  DRC    area um2 
 =====  =======  ===========  ======  =======  ======  ========  =====  ==========  ======
 P1     3bc829d  placement    -110.5  -1,273   +21.4                    29,652      79,219
 P2a    df5136c  placement    -40.3   -128.5   +20.9                    30,642
-P2b    203c21f  placement    -221.6  -972.7   +29.2
+P2b    203c21f  placement    -221.6  -972.7   +29.2                    29,343      76,987
+P3     ff62488  placement    +33.2   0        +29.1                    30,131      84,997
 R1     df5136c  routed       +22.0   0        +7.4    0         17     51,147 die  79,974
 R2     203c21f  routed       +33.2   0        +8.4    0         0      51,260 die  81,216
 =====  =======  ===========  ======  =======  ======  ========  =====  ==========  ======
