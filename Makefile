@@ -333,7 +333,7 @@ vt-mix:
 vt-mix-recovered:
 	@$(VT_MIX) --after-recovery
 
-own-checks: scan-shift xcheck vt-mix
+own-checks: scan-shift xcheck vt-mix gate-check
 
 # Each script on inputs broken on purpose must fail, with its own message.
 OWN_FAIL_DIR := $(OWN_DIR)/fails
@@ -391,3 +391,6 @@ own-checks-fail:
 		VT_REPORT=$(OWN_FAIL_DIR)/vt_slvt.txt,FAIL SLVT share)
 	$(call expect_failure,vt-rvt,vt-mix-recovered VT_LAYOUT=$(OWN_FAIL_DIR)/lvt.v \
 		VT_REPORT=$(OWN_FAIL_DIR)/vt_lvt.txt,FAIL RVT share)
+	@$(MAKE) --no-print-directory gate-check-fails
+
+include tests/gating/gating.mk

@@ -1,0 +1,40 @@
+# Clock gates shut while the block is idle: the top-level testbench's runs
+# with a check bound to the kit's clock gate cell
+
+.PHONY: gate-check gate-check-fails
+
+GATE_RTL ?= $(RTL_FILES)
+GATE_DIR ?= $(OWN_DIR)/gating
+
+# the bench's runs and clk period, as sign-off passes them
+GATE_RUNS ?= $(shell python3 -c 'import json; print(" ".join(arg[6:] for entry in json.load(open("design.json"))["bench"]["plusargs"] for arg in entry.split() if arg.startswith("+test=")))')
+GATE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+
+# A run fails on the simulator's exit status, and also on the check's own
+# message, so that a simulator that lets $error pass cannot hide it.
+gate-check:
+	@mkdir -p $(GATE_DIR)
+	@printf '%s\n' $(GATE_RTL) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+		$(MACRO_MODELS) tests/tb/prach_tb.sv tests/gating/gate_check.sv > $(GATE_DIR)/files.f
+	@for run in $(GATE_RUNS); do \
+		start=$$(date +%s); \
+		$(SIM_RUN) -f $(GATE_DIR)/files.f --top prach_tb +test=$$run +period_ns=$(GATE_PERIOD) \
+			> $(GATE_DIR)/$$run.log 2>&1; \
+		status=$$?; \
+		if grep -q 'GATE CHECK FAIL' $(GATE_DIR)/$$run.log; then status=1; fi; \
+		(exit $$status); $(call sim_verdict,$(GATE_DIR)/$$run.log,BENCH PASS,gate check failed in run $$run); \
+		echo "$$run: passed in $$(( $$(date +%s) - start )) s"; \
+	done
+
+# The same runs on a copy of the RTL whose clock gates are always enabled.
+# The recursive make is given the top makefile, so a copy of it works too.
+GATE_FAIL_RTL := $(OWN_FAIL_DIR)/gating_rtl
+
+gate-check-fails:
+	@rm -rf $(GATE_FAIL_RTL) $(OWN_FAIL_DIR)/gating
+	@mkdir -p $(GATE_FAIL_RTL)/rtl
+	@cp $(RTL_FILES) $(GATE_FAIL_RTL)/rtl/
+	@sed -i -E 's/\.ENA(\s*)\(enable\)/.ENA\1(1'\''b1)/' $(GATE_FAIL_RTL)/rtl/clock_gate.v
+	@! cmp -s rtl/clock_gate.v $(GATE_FAIL_RTL)/rtl/clock_gate.v || { echo "clock_gate.v: enable not tied"; exit 1; }
+	$(call expect_failure,gate-open,-f $(firstword $(MAKEFILE_LIST)) gate-check \
+		GATE_RTL="$(addprefix $(GATE_FAIL_RTL)/,$(RTL_FILES))" GATE_DIR=$(OWN_FAIL_DIR)/gating,GATE CHECK FAIL: clock gate prach_tb.dut.u_gate_front)
