@@ -333,7 +333,7 @@ vt-mix:
 vt-mix-recovered:
 	@$(VT_MIX) --after-recovery
 
-own-checks: scan-shift xcheck vt-mix gate-check
+own-checks: scan-shift xcheck xcheck-netlist vt-mix gate-check
 
 # Each script on inputs broken on purpose must fail, with its own message.
 OWN_FAIL_DIR := $(OWN_DIR)/fails
@@ -392,5 +392,7 @@ own-checks-fail:
 	$(call expect_failure,vt-rvt,vt-mix-recovered VT_LAYOUT=$(OWN_FAIL_DIR)/lvt.v \
 		VT_REPORT=$(OWN_FAIL_DIR)/vt_lvt.txt,FAIL RVT share)
 	@$(MAKE) --no-print-directory gate-check-fails
+	@$(MAKE) --no-print-directory xcheck-netlist-fails
 
 include tests/gating/gating.mk
+include tests/xcheck/netlist.mk

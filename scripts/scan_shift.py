@@ -104,21 +104,39 @@ def write_cell_models(kit, out):
     return models
 
 
+def write_file_list(args, out):
+    models = write_cell_models(Path(args.kit_models), out)
+    sources = models + [Path(model).resolve() for model in args.macro_models]
+    sources += [Path(source).resolve() for source in (args.netlist, *args.bench)]
+    with open(out / "files.f", "w") as file_list:
+        file_list.write(f"+incdir+{out}\n")
+        file_list.write("".join(f"{source}\n" for source in sources))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--chains", required=True, help="chain list of the layout")
+    parser.add_argument("--chains", help="chain list of the layout")
     parser.add_argument("--netlist", required=True, help="layout netlist")
     parser.add_argument("--kit-models", required=True, help="folder of the kit's cell models")
     parser.add_argument("--macro-models", nargs="+", required=True, help="behavioural models of the macros")
-    parser.add_argument("--bench", required=True, help="shift testbench")
+    parser.add_argument("--bench", nargs="+", required=True, help="testbench files, in compilation order")
     parser.add_argument("--out", required=True, help="folder for the headers and the file list")
+    parser.add_argument("--models-only", action="store_true",
+                        help="no chains, only the cell models and the file list, for another bench on the netlist")
     args = parser.parse_args()
+    if not args.models_only and not args.chains:
+        parser.error("--chains is required unless --models-only is given")
 
-    for path in (args.chains, args.netlist, args.bench, *args.macro_models):
+    inputs = [args.netlist, *args.bench, *args.macro_models]
+    for path in inputs if args.models_only else [args.chains, *inputs]:
         if not Path(path).is_file():
             fail(f"{path} not found")
     out = Path(args.out).resolve()
     out.mkdir(parents=True, exist_ok=True)
+    if args.models_only:
+        write_file_list(args, out)
+        return
+
     chains = read_chains(args.chains)
     scan_flops = read_scan_flops(args.netlist)
 
@@ -135,12 +153,7 @@ def main():
         fail(f"{len(unlisted)} scan flops of {args.netlist} are on no chain, first {unlisted[0]}")
 
     write_headers(chains, out)
-    models = write_cell_models(Path(args.kit_models), out)
-    sources = models + [Path(model).resolve() for model in args.macro_models]
-    sources += [Path(args.netlist).resolve(), Path(args.bench).resolve()]
-    with open(out / "files.f", "w") as file_list:
-        file_list.write(f"+incdir+{out}\n")
-        file_list.write("".join(f"{source}\n" for source in sources))
+    write_file_list(args, out)
 
     for chain, flops in enumerate(chains):
         clock = "clk" if chain < CLK_CHAINS else "hclk"

@@ -83,6 +83,17 @@ module xcheck_tb;
         .scan_out       (scan_out)
     );
 
+    // The clock gates' enable nets lose their names in synthesis, so on a
+    // layout netlist they are read at the gate cells' enable pins. These
+    // also take the compute reset, which is low wherever they are looked at.
+`ifdef GATE_NETLIST
+    wire front_active = dut.\u_gate_front.u_cell .ENA;
+    wire back_active = dut.\u_gate_back.u_cell .ENA;
+`else
+    wire front_active = dut.front_active;
+    wire back_active = dut.back_active;
+`endif
+
     int failures = 0;
     int clk_checks = 0;
     int hclk_checks = 0;
@@ -266,7 +277,7 @@ module xcheck_tb;
 
         // compute reset between occasions, with the drain units gated off
         @(negedge clk);
-        if (dut.back_active !== 1'b0 || dut.front_active !== 1'b0)
+        if (back_active !== 1'b0 || front_active !== 1'b0)
             fail("a clock gate is open before the reset between occasions");
         compute_reset(8);
         configure();
@@ -276,7 +287,7 @@ module xcheck_tb;
         send_repetition();
         wait_state(STATE_DRAIN);
         repeat (6000) @(posedge clk);
-        if (dut.back_active !== 1'b1)
+        if (back_active !== 1'b1)
             fail("the drain is not running at the reset in mid-drain");
         compute_reset(8);
 
