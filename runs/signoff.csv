@@ -1,16 +1,17 @@
 name,figure,value
 prach,bench_drain_cycles,66388
 prach,bench_spatial_cycles,17792
-prach,cell_area_um2,12393.8
+prach,cell_area_um2,12676.5
 prach,core_area_um2,51260
 prach,die_area_um2,51260
+prach,die_aspect,3.00165
 prach,excepted_endpoints,2268
 prach,exceptions,14
-prach,hold_slack_ns,0.008426
+prach,hold_slack_ns,0.007746
 prach,max_delays_ns,2.712
 prach,period_ns,0.904
-prach,power_mw,73.4134
-prach,setup_slack_ns,0.033212
+prach,power_mw,73.8056
+prach,setup_slack_ns,0.03873
 prach,synth_cells,71425
 prach,timed_endpoints,61068
-prach,wire_length_um,781126
+prach,wire_length_um,781976
