@@ -37,6 +37,7 @@ LIBERTY := $(foreach vt,RVT LVT SLVT,\
 export THREADS USE_SLVT PLATFORM_DIR REPORT_DIR
 
 include tools/flow.mk
+include eco/eco.mk
 include flow/handoff.mk
 
 .PHONY: all synth floorplan pdn scan place ci ci-flow equivalence early unit-tests \
@@ -115,7 +116,7 @@ $(FLOW_DIR)/4_place.stamp: $(FLOW_DIR)/3_scan.stamp FORCE
 	@cat $(REPORT_DIR)/timing.txt
 
 # layout stages from the clock tree on, with both corners loaded
-.PHONY: cts route finish gds views picture-final signoff-full signoff pin-order
+.PHONY: cts route finish gds views picture-final signoff-full signoff-vt signoff pin-order
 
 LAYOUT_CORNERS := flow/settings.tcl flow/corners.tcl flow/read_constraints.tcl constraints/prach_func.sdc \
 	flow/timing_report.tcl
@@ -182,18 +183,28 @@ picture-final: $(FLOW_DIR)/7_finish.stamp
 
 # every sign-off check on the final layout of this build folder
 signoff-full: $(FLOW_DIR)/8_gds.stamp
-	signoff run signoff/prach.toml -j 6 -D build=$(BUILD) --out $(BUILD)/signoff $(RECORD)
+	signoff run signoff/prach.toml -j 6 -D build=$(BUILD) --out $(BUILD)/signoff $(RECORD) $(RELEASE)
+
+# every sign-off check on the leakage recovery of this build folder
+signoff-vt: $(ECO_DIR)/gds.stamp
+	signoff run signoff/prach_vt.toml -j 6 -D build=$(BUILD) --out $(BUILD)/signoff-vt $(RECORD) $(RELEASE)
 
 # pin order along each edge, for the neighbors
 pin-order: $(FLOW_DIR)/7_finish.stamp
 	python3 scripts/pin_order.py $(FLOW_DIR)/final.def --out $(FLOW_DIR)/pin_order.txt
 
-# The whole sign-off: the layout to GDS and views, the sign-off command and
-# the project's own checks. Both parts run, and either failing fails it.
-signoff: $(FLOW_DIR)/8_gds.stamp $(FLOW_DIR)/9_views.stamp pin-order
+# The whole sign-off: the closure layout to GDS and views, its leakage
+# recovery and the hand-off views of that, the sign-off command on both,
+# and the project's own checks on both. Every part runs, and any failing
+# fails it. RELEASE=--release applies the release bars.
+signoff: $(FLOW_DIR)/8_gds.stamp $(FLOW_DIR)/9_views.stamp pin-order $(ECO_DIR)/gds.stamp
 	@status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory vt-report || status=1; \
 	$(MAKE) --no-print-directory signoff-full || status=1; \
+	$(MAKE) --no-print-directory signoff-vt || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory own-checks-vt || status=1; \
 	exit $$status
 
 # The flow's static drop analysis on the flow's and on sign-off's basis,
@@ -286,7 +297,7 @@ FORCE:
 # build folder: a scan shift through every chain of the final netlist, a
 # four-state reset check of the RTL and the threshold mix. They build
 # nothing, and a missing input fails them.
-.PHONY: scan-shift xcheck vt-mix vt-mix-recovered own-checks own-checks-fail
+.PHONY: scan-shift xcheck vt-mix vt-mix-recovered own-checks own-checks-vt own-checks-fail
 
 OWN_DIR := $(abspath $(BUILD))/own
 
@@ -334,6 +345,19 @@ vt-mix-recovered:
 	@$(VT_MIX) --after-recovery
 
 own-checks: scan-shift xcheck xcheck-netlist vt-mix gate-check
+
+# The same checks on the leakage recovery's netlist, with the RVT share
+# that the recovery must reach
+OWN_VT_DIR := $(OWN_DIR)/recovered
+
+own-checks-vt: $(ECO_DIR)/eco.stamp
+	@status=0; \
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_DIR)/final.v SCAN_DIR=$(OWN_VT_DIR)/scan || status=1; \
+	$(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(ECO_DIR)/final.v \
+		XCHECK_NETLIST_DIR=$(OWN_VT_DIR)/xcheck_netlist || status=1; \
+	$(MAKE) --no-print-directory vt-mix-recovered VT_LAYOUT=$(ECO_DIR)/final.v \
+		VT_REPORT=$(ECO_REPORT_DIR)/vt_mix.txt || status=1; \
+	exit $$status
 
 # Each script on inputs broken on purpose must fail, with its own message.
 OWN_FAIL_DIR := $(OWN_DIR)/fails
