@@ -207,6 +207,23 @@ signoff: $(FLOW_DIR)/8_gds.stamp $(FLOW_DIR)/9_views.stamp pin-order $(ECO_DIR)/
 	$(MAKE) --no-print-directory own-checks-vt || status=1; \
 	exit $$status
 
+# Further draws of the DRC deck's windows on the recovered layout, each in
+# its own folder, and the share of the die that the default draw and these
+# covered together
+DRC_SEEDS ?= 11 12 13 14
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+.PHONY: drc-draws
+drc-draws: $(ECO_DIR)/gds.stamp
+	@status=0; for seed in $(DRC_SEEDS); do \
+		signoff run signoff/prach_vt.toml -j $(THREADS) -D build=$(BUILD) --only drc --seed $$seed \
+			--out $(BUILD)/drc-seed-$$seed > $(BUILD)/drc-seed-$$seed.log 2>&1 || status=1; \
+		echo "seed $$seed: $$(grep -E '^(PASS|FAIL) +drc' $(BUILD)/drc-seed-$$seed.log)"; \
+	done; \
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py --die $$(awk '/^die_um/ { print $$2, $$3 }' $(REPORT_DIR)/floorplan.txt) \
+		$(BUILD)/signoff-vt/drc $(addprefix $(BUILD)/drc-seed-,$(addsuffix /drc,$(DRC_SEEDS))) || status=1; \
+	exit $$status
+
 # The flow's static drop analysis on the flow's and on sign-off's basis,
 # with the workload's power from the last sign-off run (run record IR1)
 IR_DIR := $(BUILD)/ir
