@@ -34,6 +34,8 @@ step equivalence make equivalence
 step early make early
 step floorplan make check-floorplan
 step xcheck make xcheck
+step xcheck-netlist make xcheck-netlist XCHECK_NETLIST=build/flow/placed.v
+step gate-check make gate-check
 step scan-shift make scan-shift SCAN_NETLIST=build/flow/placed.v
 step vt-mix make vt-mix VT_LAYOUT=build/flow/placed.v
 step floorplan-fails make check-floorplan-fails
