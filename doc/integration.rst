@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``prach`` is a flat hard block of about 400 x 133 um in ASAP7 that sits in the
+``prach`` is a flat hard block of 392.256 x 130.680 um in ASAP7 that sits in the
 strip between the uplink front end (north) and the fronthaul packetizer
 (south). This page gives what chip integration needs beyond the interface
 document: the outline and pin sides, clocks and resets, the power grid, and
@@ -12,31 +12,34 @@ Outline and zones
 -----------------
 
 The die is sized from the synthesized cell area plus the macro area at 54%
-utilization with a 3:1 outline. For the trial netlist of run P1 that is
+utilization with a 3:1 outline. At RTL freeze (commit b38fd5c) that gave
 
 .. code-block:: none
 
-   cells   10,555 um2 (synthesis, SPATIAL_MACS = 4)
+   cells   10,382 um2 (synthesis, SPATIAL_MACS = 4)
    macros  17,289 um2 (5 x 2,793 + 2 x 1,404 + 281 + 234, from the LEF views)
-   core    (10,555 + 17,289) / 0.54 = 51,563 um2
-   width   sqrt(3 x 51,563) = 393 um, height 131 um
+   core    (10,382 + 17,289) / 0.54 = 51,243 um2
+   height  sqrt(51,243 / 3) = 130.7 um, in pairs of rows (0.540 um): 130.680 um
+   width   51,243 / 130.680 = 392.1 um, in steps of 0.432 um: 392.256 um
 
-rounded to pairs of rows (0.270 um) and to the site width (0.054 um), which
-gives 399.6 x 133.4 um. The zones run west to east in the order of the data
-flow.
+The outline has been fixed at 392.256 x 130.680 um (51,260 um2, 3.00:1) since
+then. The floorplan script takes it as given and stops if the netlist no
+longer fills it at 54%, and the floorplan check holds the die to it. The
+zones run west to east in the order of the data flow. Widths and areas are
+those of run R3.
 
 ====  ========  ==========================================  ===========
 zone  width     contents                                    cell area
 ====  ========  ==========================================  ===========
-A     9.9 um    AHB-Lite slave, registers, crossings         464 um2
-                (fenced)
-B     63.5 um   ingress, spatial transform, accumulator,     4,685 um2
+A     9.9 um    AHB-Lite slave, registers, crossings         463 um2
+                (fenced during global placement)
+B     53.1 um   ingress, spatial transform, accumulator,     3,837 um2
                 sequencer
-C     214.2 um  five beam-store banks flush with the south   1,105 um2
+C     214.2 um  five beam-store banks flush with the south   758 um2
                 edge, three pin channels of 16 um, a band
                 of 47 um above the banks for the bank
                 registers, hold buffers and buses
-D     111.9 um  root store, register files, peak store,      5,223 um2
+D     114.9 um  root store, register files, peak store,      5,321 um2
                 correlator, detector, merge, report
 ====  ========  ==========================================  ===========
 
@@ -44,10 +47,14 @@ Zones A and B are sized at 55% density of their own cells. Zone C is fixed by
 the banks and channels, and zone D takes the rest. Only zone A is fenced,
 because the layout tool keeps buffers out of every placement region, and the
 other zones' cells find their places by their connections to the macros and
-pins. The banks are placed as mirrored pairs (``MY`` and ``R0``) so that two
-banks share one pin channel. The channels are hard placement blockages with
-their rows removed, because rows under 14 um get no tap cells, and their
-mouths carry 8 um soft blockages. No macro is rotated.
+pins. The fence holds during global placement only. Repair adds its buffers
+to the group of the cells on a net and rewires fenced gates, and
+legalization would then pull such cells back into the fence from far away
+(run P3), so the group is emptied once global placement is done. The banks
+are placed as mirrored pairs (``MY`` and ``R0``) so that two banks share one
+pin channel. The channels are hard placement blockages with their rows
+removed, because rows under 14 um get no tap cells, and their mouths carry
+8 um soft blockages. No macro is rotated.
 
 Pins
 ----

@@ -472,7 +472,9 @@ Floorplan
 ---------
 
 The outline is a 3:1 strip between the front end (north) and the fronthaul
-packetizer (south), at 54% starting utilization. The ingress pins lie on the
+packetizer (south), at 54% starting utilization. For the netlist of the RTL
+freeze that is 392.256 x 130.680 um, and the outline stays fixed at that
+size from then on. The ingress pins lie on the
 north edge over the spatial zone, the report pins on the south edge under
 zone D, and the control, strobe, clock, reset and scan pins on the west edge.
 Signals route on M1 to M7. M8 and M9 carry only the power mesh, which is fed
@@ -494,5 +496,6 @@ The beam-store banks (33.25 x 84 um each) sit flush with the south edge in
 pairs mirrored about the vertical axis (``MY``), so that two banks share one
 pin channel. Pin channels and gaps under 14 um are placement blockages, used
 only for routing, because their rows would get no tap cells. No macro is
-rotated. The zone widths are derived in the integration notes from the first
-synthesis.
+rotated. The outline and the zone widths are derived in the integration
+notes from the synthesis at RTL freeze, and every pin's place in the order of
+its bus is given there too.
