@@ -148,6 +148,46 @@ beams whose coefficients differ by a factor of -j, which would remove about
 three quarters of its multipliers at the same throughput. That is an
 architecture change and has not been made.
 
+Leakage recovery
+----------------
+
+The closure layout is timed with LVT and RVT cells, and the leakage recovery
+then turns every LVT cell that its paths allow into its RVT twin, on a copy
+of the closure's routed database (``make eco``, ``eco/recover.tcl``). The
+kit's three Vt libraries hold the same 212 cells, and a cell's twins have
+the same size, site, pin shapes and obstructions; the script checks this for
+every swap and that no place, connection or wire changed. The closure's
+database and RTL stay as they are, and ``signoff/prach_vt.toml`` signs the
+recovered layout off against the same limits, with a ``[frozen]`` table that
+holds the ports, logic, placement, clock tree, pins, pin order, outline and
+every routing layer to the closure layout.
+
+Candidates are all LVT and SLVT cells but those with a pin on a clock net,
+which are the clock tree's buffers, the clock gates and the flip-flops. The
+tree and its sinks stay as the closure built them, so that skew, insertion
+and hold do not move. The swaps are ordered by the leakage they save at TT
+(sign-off's power corner) for each picosecond of delay they add, which is
+measured for every candidate at its own load and slew. They are made in
+passes of up to 4,000 cells with both modes timed at SS and FF after each
+pass, and every swap on a path that falls below the guard band is taken back,
+the cheapest first. A cell taken back twice stays at LVT, and the recovery
+stops when no candidate is left.
+
+The guard band is 10 ps of setup and 5 ps of hold against the recovery's own
+timing, which reads the closure's parasitics. In runs R2 and R3 the flow's
+last timing was 13.1 and 9.2 ps more pessimistic than sign-off on setup at SS,
+and 0.0 and 0.3 ps more optimistic on hold at FF. A trial of the recovery on
+R2's database showed that a swapped path can read up to 3.8 ps better in the
+flow than at sign-off. The band covers that spread with room to spare on
+setup, and the hold band stays well above the 0.3 ps seen, although a slower
+cell can only add to a path's hold slack.
+
+The leakage goal of the recovered layout is derived from the closure run
+R3, whose 1.1985 mW at TT is 1.160 mW for the nine macros' views and
+38.4 uW for the standard cells. The macros' part is beyond the recovery, so
+the goal asks it to take at least a third off the cells' part, which is at
+most 1.186 mW in all.
+
 Hand-off views
 --------------
 
@@ -180,6 +220,9 @@ file                 corner  how it is made
 ``prach_ff.lib``     FF      the same at FF
 ``pin_order.txt``    all     signal pins by edge, in order along the edge,
                              from the final DEF
+``vt_report.txt``    TT      Vt shares of the block and of each unit,
+                             leakage before and after the recovery, and the
+                             cells left at LVT with the path that holds them
 ===================  ======  ================================================
 
 Each timing model is written in a session of its own corner, because with

@@ -6,6 +6,7 @@ HANDOFF_NETLIST ?= $(BUILD)/eco/final.v
 HANDOFF_GDS ?= $(BUILD)/eco/prach.gds
 HANDOFF_SPEF_DIR ?= $(BUILD)/eco
 HANDOFF_STAMPS ?= $(BUILD)/eco/eco.stamp $(BUILD)/eco/gds.stamp
+HANDOFF_VT_REPORT ?= $(BUILD)/eco/reports/vt_report.txt
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
@@ -14,7 +15,8 @@ HANDOFF_CHECK = python3 scripts/check_views.py
 
 .PHONY: handoff handoff-check handoff-check-fails
 
-handoff: handoff-check $(HANDOFF_WORK)/handoff_pin_order.stamp $(HANDOFF_WORK)/handoff_lef.stamp
+handoff: handoff-check $(HANDOFF_WORK)/handoff_pin_order.stamp $(HANDOFF_WORK)/handoff_lef.stamp $(HANDOFF_VT_REPORT)
+	@cp $(HANDOFF_VT_REPORT) $(HANDOFF_DIR)/vt_report.txt
 	@{ \
 		row() { printf '%-16s %-4s %s  %s\n' "$$1" "$$2" "$$(sha256sum < $(HANDOFF_DIR)/$$1 | cut -d' ' -f1)" "$$3"; }; \
 		echo "# prach hand-off views, from $(abspath $(HANDOFF_DB))"; \
@@ -30,6 +32,7 @@ handoff: handoff-check $(HANDOFF_WORK)/handoff_pin_order.stamp $(HANDOFF_WORK)/h
 		row prach_ss.lib ss "flow/views.tcl VIEW=lib CORNER=slow on the database and prach_ss.spef, func mode, no driving cells"; \
 		row prach_ff.lib ff "flow/views.tcl VIEW=lib CORNER=fast on the database and prach_ff.spef, func mode, no driving cells"; \
 		row pin_order.txt all "scripts/pin_order.py $(abspath $(HANDOFF_DEF))"; \
+		row vt_report.txt tt "copy of $(abspath $(HANDOFF_VT_REPORT))"; \
 	} > $(HANDOFF_WORK)/views.txt
 	@mv $(HANDOFF_WORK)/views.txt $(HANDOFF_DIR)/views.txt
 	@cat $(HANDOFF_DIR)/views.txt
