@@ -17,6 +17,7 @@ P3     ff62488  placement    +33.2   0        +29.1                    30,131   
 R1     df5136c  routed       +22.0   0        +7.4    0         17     51,147 die  79,974
 R2     203c21f  routed       +33.2   0        +8.4    0         0      51,260 die  81,216
 R3     ff62488  routed       +38.7   0        +7.7    0         0      51,260 die  85,186
+V1     77dd1f4  recovery     +7.5    0        +7.7    0         0      51,260 die  85,186
 =====  =======  ===========  ======  =======  ======  ========  =====  ==========  ======
 
 The sign-off command's own table of figures is ``runs/signoff.csv``, written
