@@ -47,27 +47,29 @@ stay.
    XCHECK PASS                       (recovered netlist)
    RVT 75812 89.0%, LVT 9374 11.0%, SLVT 0: RVT at least 30% after recovery: met
 
-=============================  ============  ============
-figure (sign-off)              R3            V1
-=============================  ============  ============
-clk setup, func, SS            +38.7 ps      +7.5 ps
-clk setup, func, TT            +189.9 ps     +166.3 ps
-clk setup, func, FF            +253.1 ps     +240.7 ps
-clk setup, shift, SS           +423.5 ps     +350.0 ps
-clk setup, shift, FF           +1,110.7 ps   +1,089.7 ps
-clk hold, SS, TT, FF           +28.1, +16.7, +28.1, +16.7,
-                               +7.7 ps       +7.7 ps
-hclk setup, func, SS           +214.7 ps     +63.7 ps
-hclk setup, shift, SS          +1,423.9 ps   +1,424.6 ps
-hclk hold, FF                  +10.5 ps      +10.5 ps
-skew, port skew                43.3, 21.7    43.3, 21.7
-                               ps            ps
-static IR drop                 1.49%         1.49%
-workload power                 73.81 mW      73.63 mW
-leakage (TT)                   1.1985 mW     1.1822 mW
-RVT, LVT, SLVT                 67.2, 32.8,   89.0, 11.0,
-                               0%            0%
-=============================  ============  ============
+=============================  ==============  ==============
+figure (sign-off)              R3              V1
+=============================  ==============  ==============
+clk setup, func, SS            +38.7 ps        +7.5 ps
+clk setup, func, TT            +189.9 ps       +166.3 ps
+clk setup, func, FF            +253.1 ps       +240.7 ps
+clk setup, shift, SS           +423.5 ps       +350.0 ps
+clk setup, shift, FF           +1,110.7 ps     +1,089.7 ps
+clk hold, SS                   +28.1 ps        +28.1 ps
+clk hold, TT                   +16.7 ps        +16.7 ps
+clk hold, FF                   +7.7 ps         +7.7 ps
+hclk setup, func, SS           +214.7 ps       +63.7 ps
+hclk setup, shift, SS          +1,423.9 ps     +1,424.6 ps
+hclk hold, FF                  +10.5 ps        +10.5 ps
+clock skew                     43.3 ps         43.3 ps
+port skew                      21.7 ps         21.7 ps
+static IR drop                 1.49%           1.49%
+workload power                 73.81 mW        73.63 mW
+leakage (TT)                   1.1985 mW       1.1822 mW
+RVT share                      67.2%           89.0%
+LVT share                      32.8%           11.0%
+SLVT share                     0%              0%
+=============================  ==============  ==============
 
 Hold, skew, insertion and port skew did not move, since the clock network
 and the flip-flops keep their cells. Setup at SS came out 2.5 ps below the
