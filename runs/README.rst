@@ -23,6 +23,10 @@ V1     77dd1f4  recovery     +7.5    0        +7.7    0         0      51,260 di
 The sign-off command's own table of figures is ``runs/signoff.csv``, written
 by ``make signoff RECORD=--record``.
 
+The release record (``release``) is the sign-off of commit 10a30de from a
+clean checkout, which rebuilt R3 and V1 exactly, with the four further DRC
+draws on the recovered layout.
+
 Runs that judge one part of a layout rather than build one have a record
 but no row: ``ir1`` compares the flow's static drop analysis with sign-off's
 on run R2's database (``make ir-compare``).
