@@ -131,12 +131,17 @@ routed cells (R2)                         81,216          455 clock buffers,
                                                           about 2,800 hold
                                                           buffers; 71,425 after
                                                           synthesis
+routed cells (R3)                         85,186          the same RTL; about
+                                                          4,000 more buffers
+                                                          from the placement's
+                                                          150 ps slew limit
 ========================  ==============  ==============  ======================
 
 We run the spatial transform at half rate (``SPATIAL_MACS = 4``, one beam every
 two cycles), which is nearest the planned size. The routed count confirms the
-choice: at 81,216 cells the block is 62% over the planned 50,000, and full
-rate would add about 7,000 more. The largest departures from
+choice: at 85,186 cells (run R3) the block is 70% over the planned 50,000,
+and full rate would add about 7,000 more. The corrected plan is therefore
+about 85,000 placed cells. The largest departures from
 the unit estimates are the detector (7,300 cells against 3,000, from 16
 windows with a running and a held peak of 40 bits each), the report FIFO
 (3,900 against 500, 16 words of 65 bits in flip-flops), the ingress (6,500
@@ -250,35 +255,36 @@ clocks stay ideal and the budgets count from the clock ports.
 Timing at the top
 ~~~~~~~~~~~~~~~~~
 
-These figures come from the views of run R2's routed database, with 0 ps
-transition at the ports and 4 fF on the outputs, and from sign-off of that
-run. Latency, clock-to-output and setup and hold at the ports count from the
-edge at the ``clk`` port, as a range over the bits.
+These figures come from the hand-off views of the release, which are those
+of run V1's recovered layout, with 0 ps transition at the ports and 4 fF on
+the outputs, and from sign-off of that run. Latency, clock-to-output and
+setup and hold at the ports count from the edge at the ``clk`` port, as a
+range over the bits.
 
 =================================================  ===============  ===============
 figure                                             SS               FF
 =================================================  ===============  ===============
-``clk`` latency, port to registers (views)         328 to 392 ps    203 to 243 ps
-``clk`` mean arrival at registers (sign-off)       378 ps           228 ps
-``hclk`` mean arrival at registers (sign-off)      118 ps           68 ps
-``m_axis_tdata`` clock-to-output                   491 to 624 ps    284 to 338 ps
-``s_axis_tdata`` setup                             -169 to -138 ps  -122 to -110 ps
-``s_axis_tdata`` hold                              230 to 250 ps    155 to 173 ps
-``clk`` minimum period                             883.9 ps         536.9 ps
-hold slack inside the block (sign-off)             +27.0 ps         +8.4 ps
+``clk`` latency, port to registers (views)         314 to 387 ps    196 to 266 ps
+``clk`` mean arrival at registers (sign-off)       365 ps           230 ps
+``hclk`` mean arrival at registers (sign-off)      118 ps           67 ps
+``m_axis_tdata`` clock-to-output                   463 to 518 ps    276 to 299 ps
+``s_axis_tdata`` setup                             -126 to -86 ps   -107 to -96 ps
+``s_axis_tdata`` hold                              183 to 208 ps    147 to 162 ps
+``clk`` minimum period                             894.0 ps         509.8 ps
+hold slack inside the block (sign-off)             +28.1 ps         +7.7 ps
 =================================================  ===============  ===============
 
 The port budgets of the specification (*Port budgets*) count from the mean
 clock arrival at the block's registers. The top's tree must therefore reach
-the ``clk`` port early by the block's own latency, 378 ps at SS and 228 ps at
+the ``clk`` port early by the block's own latency, 365 ps at SS and 230 ps at
 FF, so that the block's registers are clocked with those of the front end and
-the packetizer, and ``hclk`` early by 118 ps and 68 ps. The sign-off figures
+the packetizer, and ``hclk`` early by 118 ps and 67 ps. The sign-off figures
 include the x4 buffer that drives each port in the block's constraints. The
-latency moves by 150 ps between the corners, so a top tree that is balanced
+latency moves by 135 ps between the corners, so a top tree that is balanced
 at SS must be checked again at FF. The minimum period of ``clk`` passes
 through the SRAMs, whose views are typical only, so it is an estimate.
 
-The block leaves 8.4 ps of hold at FF. The models hold only the arcs at the
+The block leaves 7.7 ps of hold at FF. The models hold only the arcs at the
 ports, so the top must time the block flat (its netlist and the SPEF of each
 corner) at FF with the top's own clock tree, and drive ``clk`` and ``hclk``
 with at least an x4 buffer, as the block was closed with that slew.
@@ -292,8 +298,8 @@ right of each but the last (18 straps). M8 carries the block's own mesh,
 and the abstract obstructs M1 to M9 over the whole block apart from these
 pins. The top feeds the straps from the Pad layer through V9, or continues them with its own M9 straps at the same
 positions across the north and south edges, which the pins reach. The
-block's static drop is 1.47% (10.3 mV, run R2) fed from every M9 strap. The
-top's drop up to the straps adds to it, so the top has 1.53% of the
+block's static drop is 1.49% (10.4 mV, run V1) fed from every M9 strap. The
+top's drop up to the straps adds to it, so the top has 1.51% of the
 specification's 3% a rail left.
 
 Pins, resets and crossings
