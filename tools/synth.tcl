@@ -17,8 +17,9 @@ foreach macro $::env(MACROS) {
 
 # DFFHQx4 has no scan twin and the falling-edge flops and latches are not
 # wanted, so every register becomes a DFFHQN that the scan step can swap.
-# The scan flops themselves come in at that step.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL*}
+# The scan flops themselves come in at that step, and the delay cells are
+# left to hold repair.
+set_dont_use {SDF* DFFHQx4* DFFL* DHL* DLL* HB*}
 
 # registers as written, for the register-by-register checks
 set_reset_inputs {rst_n hresetn}
