@@ -131,6 +131,7 @@ $(FLOW_DIR)/5_cts.stamp: $(FLOW_DIR)/4_place.stamp FORCE
 	$(call stage,$@,$< $(LAYOUT_CORNERS) flow/cts.tcl flow/clock_report.tcl,\
 		USE_SLVT=$(USE_SLVT),\
 		DB_IN=$(FLOW_DIR)/4_place.odb DB_OUT=$(FLOW_DIR)/5_cts.odb DEF_OUT=$(FLOW_DIR)/5_cts.def \
+		CHAIN_LIST=$(FLOW_DIR)/scan_chains.txt CHAIN_LIST_CTS=$(FLOW_DIR)/scan_chains_cts.txt \
 		$(LAYOUT_RUN) flow/cts.tcl,\
 		$(FLOW_DIR)/5_cts.log,$(LAYOUT_FATAL))
 	@cat $(REPORT_DIR)/timing_cts.txt
@@ -329,7 +330,7 @@ endef
 MACRO_MODELS := $(foreach macro,$(MACROS),tests/models/$(macro).v)
 
 SCAN_NETLIST ?= $(FLOW_DIR)/final.v
-SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains.txt
+SCAN_CHAINS ?= $(FLOW_DIR)/scan_chains_cts.txt
 SCAN_DIR ?= $(OWN_DIR)/scan
 
 scan-shift:

@@ -31,10 +31,12 @@ foreach corner $loaded_corners {
 
 read_db $::env(DB_IN)
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* DHL* DLL* ICG*}
+# as in the stages before the tree: the delay cells only for hold
+set_dont_use {DFFHQx4* DFFL* SDFL* DHL* DLL* ICG* HB*}
 if {!$::env(USE_SLVT)} {
     set_dont_use *_ASAP7_75t_SL
 }
+set delay_cells [get_lib_cells {HB*_ASAP7_75t_R HB*_ASAP7_75t_L}]
 
 source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance $m8_resistance

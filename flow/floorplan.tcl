@@ -131,7 +131,7 @@ foreach zone {A B C D} {
     set zone_area($zone) [area_of $zone_members($zone)]
 }
 set zone_a [snap [expr {max($zone_a_least, $zone_area(A) / ($die_height * $zone_density))}] $grid_x]
-set zone_b [snap [expr {$zone_area(B) / ($die_height * $zone_density)}] $grid_x]
+set zone_b [snap [expr {max($zone_b_least, $zone_area(B) / ($die_height * $zone_density))}] $grid_x]
 
 # Zone C: banks flush with the south edge in mirrored pairs, each pair's
 # pins facing one channel. Bank 4 faces a channel of its own, which the
@@ -350,7 +350,7 @@ set north_names [port_names $north_pins]
 set north_slots [centred_slots [llength $north_names] [expr {$zone_a + $zone_b / 2.0}] \
     $north_south_pin_pitch $m5_track_offset $m5_track_pitch $strap_spans]
 if {[lindex $north_slots 0] < $zone_a + 2.0 || [lindex $north_slots end] > $zone_a + $zone_b - 2.0} {
-    error "the north pins overrun zone B"
+    error "the north pins overrun zone B: [lindex $north_slots 0]-[lindex $north_slots end] um"
 }
 lappend pin_spans [place_row $north_names $north_slots north]
 

@@ -17,22 +17,130 @@ foreach group [[ord::get_db_block] getGroups] {
 }
 buffer_ports
 estimate_parasitics -placement
-set_max_transition $max_data_slew [current_design]
 repair_design
 
 # Setup is repaired with scan_en held low, as in the functional mode, so
-# that paths through the scan muxes are timed as they run. The timing
-# repair's rebuffering can leave chains of small inverters with slow
-# stages on a fan-out (run P2b), so design repair runs again after it and
-# mends their slew, and timing repair follows once more.
+# that paths through the scan muxes are timed as they run.
 proc repair_setup {} {
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup
     unset_case_analysis [get_ports scan_en]
 }
+
+# The weakest drivers keep a tighter slew limit than the library's. Timing
+# repair can string x1 inverters along a fan-out at up to 320 ps a stage
+# (run P2b), and a fractional-drive gate gives about three times the slew
+# of an x1 on the same net. Each such driver whose net is slower than the
+# limit at the slow corner grows one size within its family, so the cure
+# adds no cells.
+proc drive_of {name} {
+    if {![regexp {x(p?[0-9]+(p[0-9]+)?)f?_ASAP7} $name -> drive]} {
+        return 0
+    }
+    if {[string index $drive 0] eq "p"} {
+        return "0.[string range $drive 1 end]"
+    }
+    string map {p .} $drive
+}
+
+proc family_of {master} {
+    set name [$master getName]
+    regsub {x(p?[0-9]+(p[0-9]+)?)f?_ASAP7} $name {x*_ASAP7} pattern
+    set pins [lsort [lmap term [$master getMTerms] {$term getName}]]
+    set sizes {}
+    foreach candidate [[ord::get_db] getLibs] {
+        foreach other [$candidate getMasters] {
+            if {[string match $pattern [$other getName]]
+                && [lsort [lmap term [$other getMTerms] {$term getName}]] eq $pins
+                && ![get_property [lindex [get_lib_cells [$other getName]] 0] dont_use]} {
+                lappend sizes [list [drive_of [$other getName]] [$other getName]]
+            }
+        }
+    }
+    lmap size [lsort -real -index 0 $sizes] {lindex $size 1}
+}
+
+proc weak_slow_drivers {} {
+    global weak_drivers weak_driver_slew
+    estimate_parasitics -placement
+    set slow {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set weak 0
+        foreach pattern $weak_drivers {
+            if {[string match $pattern [$master getName]]} {
+                set weak 1
+            }
+        }
+        if {!$weak} {
+            continue
+        }
+        set cell [get_cells [$inst getName]]
+        set output [get_pins -of_objects $cell -filter "direction==output"]
+        if {[llength $output] != 1} {
+            continue
+        }
+        set worst [get_property $output slew_max]
+        foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction==input"] {
+            set worst [expr {max($worst, [get_property $load slew_max])}]
+        }
+        if {$worst > $weak_driver_slew} {
+            lappend slow [list $inst $cell $output $worst]
+        }
+    }
+    return $slow
+}
+
+proc upsize_weak_drivers {} {
+    set grown 0
+    set left {}
+    for {set pass 0} {$pass < 8} {incr pass} {
+        set slow [weak_slow_drivers]
+        set left {}
+        foreach entry $slow {
+            lassign $entry inst cell
+            set master_name [[$inst getMaster] getName]
+            set family [family_of [$inst getMaster]]
+            set next [lindex $family [expr {[lsearch $family $master_name] + 1}]]
+            if {$next eq ""} {
+                lappend left $entry
+                continue
+            }
+            replace_cell $cell [get_lib_cells $next]
+            incr grown
+        }
+        if {[llength $left] == [llength $slow]} {
+            break
+        }
+    }
+
+    # A gate that has no larger size gets a buffer after it.
+    foreach entry $left {
+        set output [lindex $entry 2]
+        insert_buffer -net [get_nets -of_objects $output] -buffer_cell $::weak_slew_buffer \
+            -buffer_name weak_slew -net_name weak_slew
+    }
+    estimate_parasitics -placement
+    puts "weak drivers grown: $grown, buffered: [llength $left]"
+}
+
+# Timing repair also moves cells, and a moved gate can end up driving a
+# long wire beyond the library's limit, so design repair follows each
+# round.
 repair_setup
+upsize_weak_drivers
 repair_design
 repair_setup
+upsize_weak_drivers
+repair_design
+detailed_placement
+
+# Legalizing can carry a cell tens of microns from where repair left it
+# (out of a pin channel, say), so the moved nets are mended once more.
+estimate_parasitics -placement
+repair_design
+repair_setup
+upsize_weak_drivers
 detailed_placement
 check_placement
 
@@ -52,6 +160,16 @@ report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fan
 report_checks -path_delay min -group_path_count 10 > $reports/paths_min.txt
 report_design_area > $reports/area.txt
 report_cell_usage -verbose > $reports/cells.txt
+
+# nets of the weakest drivers still over their limit after legalizing
+set weak_report [open $reports/weak_slew.txt w]
+set over [weak_slow_drivers]
+puts $weak_report "weak_driver_nets_over_${weak_driver_slew}ps [llength $over]"
+foreach entry [lrange [lsort -real -decreasing -index 3 $over] 0 19] {
+    lassign $entry inst cell output worst
+    puts $weak_report [format "%-60s %-28s %6.1f ps" [get_full_name $output] [[$inst getMaster] getName] $worst]
+}
+close $weak_report
 
 proc endpoint_slacks {args} {
     with_output_to_variable text {

@@ -23,7 +23,9 @@ source flow/timing_report.tcl
 global_route -start_incremental
 repair_timing -setup
 unset_case_analysis [get_ports scan_en]
+unset_dont_use $delay_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $delay_cells
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 detailed_placement

@@ -154,8 +154,9 @@ dict for {chain flops} $chains {
     set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set driver [driver_of $out_net]
     set buffer [$driver getInst]
-    if {![string match BUF* [[$buffer getMaster] getName]]} {
-        error "scan_out\[$chain\] is driven by [$buffer getName], not a port buffer"
+    set buffer_master [[$buffer getMaster] getName]
+    if {![string match BUF* $buffer_master] && ![string match HB* $buffer_master]} {
+        error "scan_out\[$chain\] is driven by [$buffer getName] ($buffer_master), not a buffer"
     }
     set tie_net [[$buffer findITerm A] getNet]
     [$buffer findITerm A] disconnect

@@ -18,7 +18,9 @@ set tap_cell TAPCELL_ASAP7_75t_R
 
 # Zones from west to east, each with the units placed in it. Zones A and
 # B are sized at this density of their own cells. Zone A is never narrower
-# than the buffers of its 100 west pins need.
+# than the buffers of its 100 west pins need, and zone B never narrower
+# than the 67 ingress pins above it (27.5 um at their pitch and about 2 um
+# more where they step over the straps, and 2 um at each end).
 set zone_units {
     A {u_registers}
     B {u_ingress u_spatial u_accumulator u_sequencer}
@@ -27,6 +29,7 @@ set zone_units {
 }
 set zone_density 0.55
 set zone_a_least 10.0
+set zone_b_least 34.0
 set fenced_zones {A}
 
 # Pins in the order that the neighbours' buses take. North and south run
@@ -69,12 +72,13 @@ set scan_chains 8
 set scan_clk_chains 7
 set scan_swap {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
-# Placement. Its repairs hold every data net to a slew of 150 ps at the
-# slow corner, a sixth of the period and half the library's 320 ps, so that
-# no repair leaves a slow stage behind. Global placement keeps the library's
-# limit, since its own buffering would follow the tighter one everywhere.
+# Placement. Nets driven by the weakest cells are held to 150 ps of slew
+# at the slow corner, a sixth of the period and half the library's 320 ps,
+# and every other net to the library's limit.
 set place_density 0.62
-set max_data_slew 150
+set weak_drivers {*xp*_ASAP7_75t_* INVx1_ASAP7_75t_*}
+set weak_driver_slew 150
+set weak_slew_buffer BUFx2_ASAP7_75t_R
 
 # corners of the stages from the clock tree on, with their Liberty tags
 set corner_tags {slow SS fast FF}

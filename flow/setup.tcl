@@ -31,9 +31,10 @@ if {$::env(DB_IN) ne ""} {
     }
 }
 
-# Repairs take no flop without a scan twin and no falling-edge cell. SLVT
-# stays barred until a later repair is seen to need it.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDFL* DHL* DLL* ICG*}
+# Repairs take no flop without a scan twin and no falling-edge cell, and
+# the delay cells only for hold. SLVT stays barred until a later repair is
+# seen to need it.
+set_dont_use {DFFHQx4* DFFL* SDFL* DHL* DLL* ICG* HB*}
 if {!$::env(USE_SLVT)} {
     set_dont_use *_ASAP7_75t_SL
 }
