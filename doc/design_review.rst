@@ -5,7 +5,8 @@ The block plan was reviewed before any design work by reviewers who had only
 the requirements and the plan. Each row below is a case that failed on the
 plan as first written, with its fix and the test or run that covers it. A
 second review of the plan added R-14 to R-17. Runs are the testbench runs
-(``+test=NAME``) and the flow's stages.
+(``+test=NAME``) and the flow's stages. The area recovery of release 1.1 was
+reviewed in the same way before its design work, which added R-18 to R-20.
 
 .. list-table::
    :header-rows: 1
@@ -162,6 +163,39 @@ second review of the plan added R-14 to R-17. Runs are the testbench runs
        occasion, clears the tone buffers and pipeline, takes a new snapshot,
        restarts at repetition 0 and counts ``ABANDONED``.
      - ``errors``
+   * - R-18
+     - Shared azimuth products with a beam-store layout that follows the
+       product groups (word 0 of a row holding beams 0, 4, 8, 12, 1, 5, 9, 13)
+       and a drain in storage order: row 3 drains as q = 0, 4, 8, ..., so
+       (3, 3) is evaluated against (3, 2) and (3, 4) slots that still hold
+       row 1, and reports leave in an order that the model does not give.
+     - high
+     - The accumulator holds both words of a row at once. The store layout
+       (word 8t + b/8, entry b mod 8) and the drain order b = 0 to 63 stay,
+       so the correlator, detector and merge are unchanged.
+     - ``prach_accumulator`` unit bench (beams in group order, store
+       contents), ``workload``
+   * - R-19
+     - The merge order in the plan evaluated (3, 0) last, from T + 384 to
+       T + 512 after (3, 15) completes at T, while the next root's (0, 0) is
+       written over (2, 0) at T + 256.
+     - medium
+     - None needed in the design. The plan was stale: the specification and
+       R-15 already order (2, 15), (3, 0), (3, 14), (3, 15) and hold the next
+       root's (0, 0) until (3, 0) has read (2, 0).
+     - ``workload`` (row 3 of roots 0 to 2 against the model)
+   * - R-20
+     - A slew cure judged on a netlist without fractional-drive cells passes,
+       the buffers of the 150 ps limit go, and then xp33 gates that
+       synthesis picks on the same nets give about three times the slew
+       (140 ps becomes about 420 ps), the chains of run P2b again with no
+       limit left.
+     - medium
+     - The cure is judged on a netlist synthesized with the final list of
+       barred cells. Every net driven by a fractional-drive cell or an x1
+       inverter keeps the 150 ps limit, by a larger size of its driver or,
+       where the family has none, a buffer.
+     - run P4 (``weak_slew.txt`` in the placement reports)
 
 The review also checked, by arithmetic from the plan and the kit's views, and
 found sound: the macro area (17,289 um2) inside a 390 x 130 um outline at 54%,
@@ -172,3 +206,13 @@ write, the bit-reversed IFFT output against 16 parallel window registers, the
 pin counts per edge, the registered port budgets, the three-cycle SRAM read to
 the correlator, the IFFT loop at about 550 ps and the static IR drop with
 16.5 mW of macros fed over M9. These are estimates, not measured results.
+
+The review of release 1.1 also found sound: the exact symmetry of the
+coefficient table (``C(k + 4) = -j C(k)``) and no overflow when a product half
+is negated, 32 products a row so that one multiplier at half rate gives
+17,792 cycles a repetition, both words of a row in one bank with the single
+port mostly idle, the drain deadline at about 67,200 cycles, the accumulator
+loop well inside 904 ps, an outline of about 381 x 127 um within the
+specification's 51,261 um2, and resets, flush, saturation and scan shift,
+where the change adds no state that outlives a reset. These are arithmetic
+from the plan, not measured results.

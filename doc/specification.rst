@@ -48,10 +48,11 @@ unit                   job
 ``prach_ingress``      AXI4-Stream slave, two tone buffers of 32 complex samples,
                        beat and repetition framing, ``s_axis_tlast`` check
 ``prach_spatial``      4-point elevation DFT and 16-point azimuth DFT over the 8
-                       columns, ``SPATIAL_MACS`` complex multiply-accumulates a
-                       cycle
-``prach_accumulator``  packs 8 beams into a 256-bit word, shifts, rounds and adds
-                       with saturation (read, modify, write)
+                       columns, each product shared by four beams,
+                       ``SPATIAL_MACS`` complex multiply-accumulates a cycle
+``prach_accumulator``  packs the 16 beams of a row into two 256-bit words,
+                       shifts, rounds and adds with saturation (read, modify,
+                       write)
 ``prach_beam_store``   five 256x256 banks with bank-local registers
 ``prach_root_store``   256x128 root macro, register-port access, correlator read
 ``prach_correlator``   beam times conjugate root, zero pad, 256-point IFFT
@@ -129,6 +130,29 @@ The azimuth step is a 16-point DFT of the 8 columns, zero padded to 16:
 shift of 19 removes the 15 coefficient fraction bits and scales by 1/16. The
 table ``C`` has cosines 32767, 30274, 23170, 12540, 0 and their negatives.
 
+Because the table is symmetric, ``C(k + 4) = -j C(k)`` holds exactly, and the
+coefficient of beam ``q + 4m`` in column ``c`` is ``(-j)^(mc)`` times that of
+beam ``q``. One product therefore serves four beams of a row:
+
+.. code-block:: none
+
+   P[p][c][g]     = E[p][c] * C((c (g - 8)) mod 16)          g = 0..3
+   A[p][g + 4m]   = sum over c = 0..7 of (-j)^(mc mod 4) * P[p][c][g]
+
+A rotation by ``-j`` turns ``x + jy`` into ``y - jx``, so the four sums take the
+same 36-bit values as the direct formula, and a row needs 32 products instead
+of 128. The unit works through a row in four groups. Group ``g`` runs over the
+columns and adds each rotated product into the accumulators of beams ``g``,
+``g + 4``, ``g + 8`` and ``g + 12``, which complete together at the end of the
+group. ``SPATIAL_MACS`` counts these accumulations a cycle: at 4 one complex
+multiplier forms a product a cycle and a group takes 8 cycles, and at 8 two
+multipliers (columns 0 to 3 and 4 to 7) take 4 cycles a group.
+
+The unit hands the beams on one at a time, in group order within each row:
+row ``p`` from 0 to 3, then group ``g`` from 0 to 3, then ``m`` from 0 to 3, so
+beam ``16p + g + 4m`` (0, 4, 8, 12, 1, 5, ... 15, then 16, 20, ...). That is one
+beam every two cycles at ``SPATIAL_MACS = 4`` and one a cycle at 8.
+
 Accumulation
 ~~~~~~~~~~~~
 
@@ -142,6 +166,13 @@ updates every beam ``b`` of every tone ``t``:
 
 real and imaginary parts alike. Repetition 0 writes without reading, so the
 store needs no clearing between occasions.
+
+Since the four beams of a group straddle both store words of a row
+(``q < 8`` and ``q >= 8``), the accumulator holds both words of a row at once.
+The first beam of a row (``q = 0``) starts the reads of words ``8t + 2p`` and
+``8t + 2p + 1``, each beam is added into its lane as it arrives, and each word
+is written back once its last beam has been added. The beam store layout below
+is not affected by the order of the beams.
 
 Beam store layout
 ~~~~~~~~~~~~~~~~~

@@ -1,8 +1,9 @@
-// Spatial transform of one tone into 64 beams. Each elevation row is first
-// folded over the four antenna rows into eight column values (adds only),
-// then SPATIAL_MACS complex multiply-accumulates form one beam of that row
-// every 8 / SPATIAL_MACS cycles. The tone buffer is released as soon as the
-// last row has been folded, so the ingress can refill it while row 3 runs.
+// Spatial transform of one tone into 64 beams. Each row is folded over the
+// four antenna rows column by column while its first group runs, into a ring
+// of eight column values that turns by one column a cycle. Every product
+// E[p][c] C(k) then serves the four beams g, g + 4, g + 8 and g + 12 of a
+// group, turned by a power of -j, and the group's four finished beams leave
+// one at a time from a holding register while the next group runs.
 module prach_spatial #(
     parameter SPATIAL_MACS = 8
 ) (
@@ -21,27 +22,17 @@ module prach_spatial #(
     output wire [3:0]    beam_repetition
 );
 
-    localparam LANES  = SPATIAL_MACS;
-    localparam PHASES = 8 / SPATIAL_MACS;
+    // one multiplier for every four accumulations a cycle
+    localparam LANES        = SPATIAL_MACS / 4;
+    localparam STEPS        = 8 / LANES;
+    localparam STEP_BITS    = (LANES == 2) ? 2 : 3;
+    localparam COUNT_BITS   = STEP_BITS + 4;
+    localparam PRODUCT_BITS = 31 + LANES;
+    localparam SPACING      = 2 / LANES;
+    localparam SLOT_BITS    = (LANES == 2) ? 2 : 3;
 
-    // carry-save helpers, 36 bits wide so that the exact sum never wraps
-    function [35:0] csa_sum;
-        input [35:0] a;
-        input [35:0] b;
-        input [35:0] c;
-        begin
-            csa_sum = a ^ b ^ c;
-        end
-    endfunction
-
-    function [35:0] csa_carry;
-        input [35:0] a;
-        input [35:0] b;
-        input [35:0] c;
-        begin
-            csa_carry = ((a & b) | (a & c) | (b & c)) << 1;
-        end
-    endfunction
+    localparam [STEP_BITS-1:0] LAST_STEP = {STEP_BITS{1'b1}};
+    localparam [SLOT_BITS-1:0] LAST_SLOT = {{(SLOT_BITS - 1){1'b1}}, SPACING == 1};
 
     // azimuth coefficients C(k), 15 fraction bits
     function [15:0] coef_real;
@@ -68,13 +59,6 @@ module prach_spatial #(
         end
     endfunction
 
-    function [15:0] coef_imag;
-        input [3:0] k;
-        begin
-            coef_imag = coef_real(k + 4'd4);
-        end
-    endfunction
-
     // limit a 17-bit value to 16 bits
     function [15:0] saturate17;
         input [16:0] value;
@@ -86,45 +70,37 @@ module prach_spatial #(
         end
     endfunction
 
-    // issue: which beam and column group enters the pipeline
-    reg       issue_valid;
-    reg [5:0] issue_beam;
-    reg       issue_phase;
-    reg [7:0] issue_tone;
-    reg [3:0] issue_repetition;
-    reg       release_q;
+    // issue: row, group and column step of the tone
+    reg                  issue_valid;
+    reg [COUNT_BITS-1:0] issue_count;
+    reg [7:0]            issue_tone;
+    reg [3:0]            issue_repetition;
+    reg                  release_q;
 
-    wire phase_end   = (PHASES == 1) | issue_phase;
-    wire issue_last  = issue_valid & (issue_beam == 6'd63) & phase_end;
-    wire row_start   = issue_valid & (issue_beam[3:0] == 4'd0) & (issue_phase == 1'b0);
-    wire last_fold   = row_start & (issue_beam[5:4] == 2'd3);
+    wire [STEP_BITS-1:0] issue_step  = issue_count[STEP_BITS-1:0];
+    wire [1:0]           issue_group = issue_count[STEP_BITS+1:STEP_BITS];
+    wire [1:0]           issue_row   = issue_count[STEP_BITS+3:STEP_BITS+2];
 
-    // the tone is released at row 3, so by its last beam tone_valid
-    // already shows the next tone
-    wire start_tone  = tone_valid & (~issue_valid | issue_last);
+    wire issue_last = issue_valid & (&issue_count);
+    wire group_last = issue_valid & (issue_step == LAST_STEP);
+    wire fold_step  = (issue_group == 2'd0);
+    wire last_fold  = issue_valid & fold_step & (issue_row == 2'd3) & (issue_step == LAST_STEP);
 
+    // the tone is released once row 3 is folded, so by its last step
+    // tone_valid already shows the next tone
+    wire start_tone = tone_valid & (~issue_valid | issue_last);
+
+    // the count wraps to 0 after the last step and rests there while idle
     always @(posedge clk) begin
         if (rst | flush) begin
             issue_valid <= 1'b0;
-            issue_beam  <= 6'd0;
-            issue_phase <= 1'b0;
+            issue_count <= {COUNT_BITS{1'b0}};
             release_q   <= 1'b0;
         end else begin
-            release_q <= last_fold;
-            if (start_tone) begin
-                issue_valid <= 1'b1;
-                issue_beam  <= 6'd0;
-                issue_phase <= 1'b0;
-            end else if (issue_last) begin
-                issue_valid <= 1'b0;
-            end else if (issue_valid) begin
-                if (phase_end) begin
-                    issue_phase <= 1'b0;
-                    issue_beam  <= issue_beam + 6'd1;
-                end else begin
-                    issue_phase <= issue_phase + 1'b1;
-                end
-            end
+            issue_valid <= start_tone | (issue_valid & ~issue_last);
+            release_q   <= last_fold;
+            if (issue_valid)
+                issue_count <= issue_count + {{(COUNT_BITS - 1){1'b0}}, 1'b1};
         end
     end
 
@@ -137,43 +113,64 @@ module prach_spatial #(
 
     assign tone_release = release_q;
 
-    // elevation fold of the issued row: S = sum over e of x[e][c] W4^(e k),
+    // elevation fold of one column a lane: S = sum over e of x[e][c] W4^(e k),
     // k = (p - 2) mod 4, then E = sat(rnd(S, 2))
-    wire [15:0] row_real [0:7];
-    wire [15:0] row_imag [0:7];
+    wire [1:0] fold_k  = {~issue_row[1], issue_row[0]};
+    wire [1:0] fold_m1 = fold_k;
+    wire [1:0] fold_m2 = {fold_k[0], 1'b0};
+    wire [1:0] fold_m3 = 2'd0 - fold_k;
 
-    genvar c;
+    // a rotation by W4^m takes the real part from I (m even) or Q (m odd)
+    // and negates it for m = 2, 3; the imaginary part takes the other
+    // half-word and negates it for m = 1, 2
+    wire real_neg1 = fold_m1[1];
+    wire real_neg2 = fold_m2[1];
+    wire real_neg3 = fold_m3[1];
+    wire imag_neg1 = fold_m1[1] ^ fold_m1[0];
+    wire imag_neg2 = fold_m2[1] ^ fold_m2[0];
+    wire imag_neg3 = fold_m3[1] ^ fold_m3[0];
+
+    // the negations' carries and the rounding constant 2 in one small operand
+    wire [18:0] real_extra = {16'd0, 3'd2} + real_neg1 + real_neg2 + real_neg3;
+    wire [18:0] imag_extra = {16'd0, 3'd2} + imag_neg1 + imag_neg2 + imag_neg3;
+
+    wire [31:0] antenna [0:31];
+    wire [31:0] folded  [0:LANES-1];
+
+    genvar a;
     generate
-        for (c = 0; c < 8; c = c + 1) begin : fold
-            // Each column keeps its own copy of the row that it folds next,
-            // so that the selects start at a register with a small load. The
-            // rows of a tone always run 0 to 3.
-            reg [1:0] fold_row;
+        for (a = 0; a < 32; a = a + 1) begin : antennas
+            assign antenna[a] = tone_data[32 * a + 31 -: 32];
+        end
+    endgenerate
 
-            always @(posedge clk) begin
-                if (rst | flush)
-                    fold_row <= 2'd0;
-                else if (row_start)
-                    fold_row <= issue_beam[5:4] + 2'd1;
+    genvar l;
+    generate
+        for (l = 0; l < LANES; l = l + 1) begin : fold
+            wire [2:0] column;
+
+            if (LANES == 1) begin : all_columns
+                assign column = issue_step;
+            end else begin : half_columns
+                localparam [0:0] HALF = l;
+
+                assign column = {HALF, issue_step};
             end
 
-            wire [1:0] fold_k  = {~fold_row[1], fold_row[0]};
-            wire [1:0] fold_m1 = fold_k;
-            wire [1:0] fold_m2 = {fold_k[0], 1'b0};
-            wire [1:0] fold_m3 = 2'd0 - fold_k;
+            wire [31:0] x0 = antenna[{2'd0, column}];
+            wire [31:0] x1 = antenna[{2'd1, column}];
+            wire [31:0] x2 = antenna[{2'd2, column}];
+            wire [31:0] x3 = antenna[{2'd3, column}];
 
-            wire [15:0] re0 = tone_data[32 * c + 15 -: 16];
-            wire [15:0] im0 = tone_data[32 * c + 31 -: 16];
-            wire [15:0] re1 = tone_data[32 * (8 + c) + 15 -: 16];
-            wire [15:0] im1 = tone_data[32 * (8 + c) + 31 -: 16];
-            wire [15:0] re2 = tone_data[32 * (16 + c) + 15 -: 16];
-            wire [15:0] im2 = tone_data[32 * (16 + c) + 31 -: 16];
-            wire [15:0] re3 = tone_data[32 * (24 + c) + 15 -: 16];
-            wire [15:0] im3 = tone_data[32 * (24 + c) + 31 -: 16];
+            wire [15:0] re0 = x0[15:0];
+            wire [15:0] im0 = x0[31:16];
+            wire [15:0] re1 = x1[15:0];
+            wire [15:0] im1 = x1[31:16];
+            wire [15:0] re2 = x2[15:0];
+            wire [15:0] im2 = x2[31:16];
+            wire [15:0] re3 = x3[15:0];
+            wire [15:0] im3 = x3[31:16];
 
-            // a rotation by W4^m takes the real part from I (m even) or Q
-            // (m odd) and negates it for m = 2, 3; the imaginary part takes
-            // the other half-word and negates it for m = 1, 2
             wire [15:0] real1 = fold_m1[0] ? im1 : re1;
             wire [15:0] real2 = fold_m2[0] ? im2 : re2;
             wire [15:0] real3 = fold_m3[0] ? im3 : re3;
@@ -181,15 +178,6 @@ module prach_spatial #(
             wire [15:0] imag2 = fold_m2[0] ? re2 : im2;
             wire [15:0] imag3 = fold_m3[0] ? re3 : im3;
 
-            wire real_neg1 = fold_m1[1];
-            wire real_neg2 = fold_m2[1];
-            wire real_neg3 = fold_m3[1];
-            wire imag_neg1 = fold_m1[1] ^ fold_m1[0];
-            wire imag_neg2 = fold_m2[1] ^ fold_m2[0];
-            wire imag_neg3 = fold_m3[1] ^ fold_m3[0];
-
-            // negation as inversion plus a carry, the carries and the
-            // rounding constant 2 gathered into one small operand
             wire [18:0] real_term1 = {{3{real1[15]}}, real1} ^ {19{real_neg1}};
             wire [18:0] real_term2 = {{3{real2[15]}}, real2} ^ {19{real_neg2}};
             wire [18:0] real_term3 = {{3{real3[15]}}, real3} ^ {19{real_neg3}};
@@ -197,115 +185,91 @@ module prach_spatial #(
             wire [18:0] imag_term2 = {{3{imag2[15]}}, imag2} ^ {19{imag_neg2}};
             wire [18:0] imag_term3 = {{3{imag3[15]}}, imag3} ^ {19{imag_neg3}};
 
-            wire [18:0] real_extra = {16'd0, 3'd2} + real_neg1 + real_neg2 + real_neg3;
-            wire [18:0] imag_extra = {16'd0, 3'd2} + imag_neg1 + imag_neg2 + imag_neg3;
-
             wire [18:0] real_sum = {{3{re0[15]}}, re0} + real_term1 + real_term2 + real_term3 + real_extra;
             wire [18:0] imag_sum = {{3{im0[15]}}, im0} + imag_term1 + imag_term2 + imag_term3 + imag_extra;
             wire [3:0]  unused_fraction = {real_sum[1:0], imag_sum[1:0]};
 
-            // column value of the current row
-            reg [15:0] row_real_q;
-            reg [15:0] row_imag_q;
-
-            always @(posedge clk) begin
-                if (row_start) begin
-                    row_real_q <= saturate17(real_sum[18:2]);
-                    row_imag_q <= saturate17(imag_sum[18:2]);
-                end
-            end
-
-            assign row_real[c] = row_real_q;
-            assign row_imag[c] = row_imag_q;
+            assign folded[l] = {saturate17(imag_sum[18:2]), saturate17(real_sum[18:2])};
         end
     endgenerate
 
-    // coefficient index of each lane: lane l works on column l + LANES *
-    // phase with C((c (q - 8)) mod 16). We register the 4-bit index rather
-    // than the coefficient, so the multiplier sees one of nine constants.
+    // Column ring, turned by one column every cycle. In group 0 the lane
+    // positions take the newly folded columns instead, so the ring holds
+    // the whole row in order from group 1 on and the tone buffer need not
+    // outlast the first group of row 3. While idle the count rests in
+    // group 0, so the ring fills with one folded column and the products
+    // and sums behind it stop toggling.
+    reg [31:0] ring [0:7];
+
+    integer j;
+
+    always @(posedge clk) begin
+        for (j = 0; j < 8; j = j + 1) begin
+            if (fold_step && (j % STEPS) == 0)
+                ring[j] <= folded[j / STEPS];
+            else
+                ring[j] <= ring[(j + 1) % 8];
+        end
+    end
+
+    // Coefficient index of each lane. Lane l multiplies ring position
+    // l * STEPS, which holds column (l + g) * STEPS + step mod 8, with
+    // C((c (g - 8)) mod 16). We register the 4-bit index rather than the
+    // coefficient, so the multiplier sees one of nine constants.
     wire [3:0] lane_k [0:LANES-1];
 
-    genvar l;
     generate
         for (l = 0; l < LANES; l = l + 1) begin : coefficient
-            if (l == 0 && PHASES == 1) begin : column_zero
-                assign lane_k[l] = 4'd0;
-            end else begin : column_table
-                localparam [3:0] LANE = l;
+            wire [3:0] lane_column;
 
-                wire [3:0] lane_column = LANE | {1'b0, (PHASES == 2) & issue_phase, 2'b00};
+            if (LANES == 1) begin : all_columns
+                assign lane_column = {1'b0, issue_step};
+            end else begin : half_columns
+                localparam [0:0] HALF = l;
 
-                reg [3:0] k_q;
-
-                always @(posedge clk) begin
-                    k_q <= lane_column * issue_beam[3:0] + {lane_column[0], 3'd0};
-                end
-
-                assign lane_k[l] = k_q;
+                assign lane_column = {1'b0, HALF ^ issue_group[0], issue_step};
             end
+
+            reg [3:0] k_q;
+
+            always @(posedge clk) begin
+                k_q <= lane_column * {2'd0, issue_group} + {lane_column[0], 3'd0};
+            end
+
+            assign lane_k[l] = k_q;
         end
     endgenerate
 
-    // stage tags: M1 goes with the row and coefficient registers, M2 with
-    // the products, M3 with the carry-save sums (a stage later at two phases)
-    reg       m1_valid;
-    reg       m1_last_phase;
-    reg [5:0] m1_beam;
-    reg [7:0] m1_tone;
-    reg [3:0] m1_repetition;
-
-    reg       m2_valid;
-    reg       m2_last_phase;
-    reg [5:0] m2_beam;
-    reg [7:0] m2_tone;
-    reg [3:0] m2_repetition;
-
-    reg       m3_valid;
-    reg [5:0] m3_beam;
-    reg [7:0] m3_tone;
-    reg [3:0] m3_repetition;
-
-    reg        out_valid;
-    reg [31:0] out_data;
-    reg [5:0]  out_beam;
-    reg [7:0]  out_tone;
-    reg [3:0]  out_repetition;
-
-    // tags of the pair that enters the accumulate register
-    wire       sum_valid;
-    wire [5:0] sum_beam;
-    wire [7:0] sum_tone;
-    wire [3:0] sum_repetition;
+    // stage tags: M1 goes with the ring and coefficient registers, M2 with
+    // the product halves, M3 with the product and H with the finished sums
+    reg                 m1_end;
+    reg                 m2_end;
+    reg                 m3_end;
+    reg                 hold_load;
+    reg [STEP_BITS-1:0] m1_step;
+    reg [STEP_BITS-1:0] m2_step;
+    reg [1:0]           m3_step;
+    reg                 m3_first;
 
     always @(posedge clk) begin
         if (rst | flush) begin
-            m1_valid  <= 1'b0;
-            m2_valid  <= 1'b0;
-            m3_valid  <= 1'b0;
-            out_valid <= 1'b0;
+            m1_end    <= 1'b0;
+            m2_end    <= 1'b0;
+            m3_end    <= 1'b0;
+            hold_load <= 1'b0;
         end else begin
-            m1_valid  <= issue_valid;
-            m2_valid  <= m1_valid;
-            m3_valid  <= sum_valid;
-            out_valid <= m3_valid;
+            m1_end    <= group_last;
+            m2_end    <= m1_end;
+            m3_end    <= m2_end;
+            hold_load <= m3_end;
         end
     end
 
     always @(posedge clk) begin
-        m1_last_phase  <= phase_end;
-        m1_beam        <= issue_beam;
-        m1_tone        <= issue_tone;
-        m1_repetition  <= issue_repetition;
-        m2_last_phase  <= m1_last_phase;
-        m2_beam        <= m1_beam;
-        m2_tone        <= m1_tone;
-        m2_repetition  <= m1_repetition;
-        m3_beam        <= sum_beam;
-        m3_tone        <= sum_tone;
-        m3_repetition  <= sum_repetition;
-        out_beam       <= m3_beam;
-        out_tone       <= m3_tone;
-        out_repetition <= m3_repetition;
+        m1_step  <= issue_step;
+        m2_step  <= m1_step;
+        m3_step  <= m2_step[1:0];
+        m3_first <= (m2_step == {STEP_BITS{1'b0}});
     end
 
     // products: each 16x16 product is split at the coefficient's byte
@@ -318,23 +282,11 @@ module prach_spatial #(
 
     generate
         for (l = 0; l < LANES; l = l + 1) begin : multiply
-            localparam [2:0] LANE = l;
-
-            // Each lane has its own copy of the phase, which keeps the load on
-            // the column select small.
-            reg lane_phase;
-
-            always @(posedge clk) begin
-                lane_phase <= issue_phase;
-            end
-
-            wire [2:0] row_column = LANE | {(PHASES == 2) & lane_phase, 2'b00};
-
-            wire signed [15:0] x_real = row_real[row_column];
-            wire signed [15:0] x_imag = row_imag[row_column];
+            wire signed [15:0] x_real = ring[l * STEPS][15:0];
+            wire signed [15:0] x_imag = ring[l * STEPS][31:16];
 
             wire [15:0] cr = coef_real(lane_k[l]);
-            wire [15:0] ci = coef_imag(lane_k[l]);
+            wire [15:0] ci = coef_real(lane_k[l] + 4'd4);
 
             wire signed [7:0] cr_high = cr[15:8];
             wire signed [8:0] cr_low  = {1'b0, cr[7:0]};
@@ -365,144 +317,137 @@ module prach_spatial #(
         end
     endgenerate
 
-    // sum over the lanes: the product halves as carry-save pairs, added two
-    // pairs at a time by 4:2 compressors, one tree level after another
-    localparam LEVELS = (LANES == 8) ? 3 : 2;
+    // product of the step, summed over the lanes: their columns are 4
+    // apart, so all four beams turn both products alike
+    wire [PRODUCT_BITS-1:0] real_product;
+    wire [PRODUCT_BITS-1:0] imag_product;
 
-    genvar level;
-    genvar pair;
     generate
-        for (level = 0; level <= LEVELS; level = level + 1) begin : tree
-            wire [35:0] real_sum   [0:(LANES >> level) - 1];
-            wire [35:0] real_carry [0:(LANES >> level) - 1];
-            wire [35:0] imag_sum   [0:(LANES >> level) - 1];
-            wire [35:0] imag_carry [0:(LANES >> level) - 1];
-
-            for (pair = 0; pair < (LANES >> level); pair = pair + 1) begin : group
-                if (level == 0) begin : leaf
-                    assign real_sum[pair]   = {{3{real_high[pair][24]}}, real_high[pair], 8'd0};
-                    assign real_carry[pair] = {{11{real_low[pair][24]}}, real_low[pair]};
-                    assign imag_sum[pair]   = {{3{imag_high[pair][24]}}, imag_high[pair], 8'd0};
-                    assign imag_carry[pair] = {{11{imag_low[pair][24]}}, imag_low[pair]};
-                end else begin : compress
-                    wire [35:0] real_a_sum   = tree[level - 1].real_sum[2 * pair];
-                    wire [35:0] real_a_carry = tree[level - 1].real_carry[2 * pair];
-                    wire [35:0] real_b_sum   = tree[level - 1].real_sum[2 * pair + 1];
-                    wire [35:0] real_b_carry = tree[level - 1].real_carry[2 * pair + 1];
-                    wire [35:0] imag_a_sum   = tree[level - 1].imag_sum[2 * pair];
-                    wire [35:0] imag_a_carry = tree[level - 1].imag_carry[2 * pair];
-                    wire [35:0] imag_b_sum   = tree[level - 1].imag_sum[2 * pair + 1];
-                    wire [35:0] imag_b_carry = tree[level - 1].imag_carry[2 * pair + 1];
-
-                    wire [35:0] real_s = csa_sum(real_a_sum, real_a_carry, real_b_sum);
-                    wire [35:0] real_c = csa_carry(real_a_sum, real_a_carry, real_b_sum);
-                    wire [35:0] imag_s = csa_sum(imag_a_sum, imag_a_carry, imag_b_sum);
-                    wire [35:0] imag_c = csa_carry(imag_a_sum, imag_a_carry, imag_b_sum);
-
-                    assign real_sum[pair]   = csa_sum(real_s, real_c, real_b_carry);
-                    assign real_carry[pair] = csa_carry(real_s, real_c, real_b_carry);
-                    assign imag_sum[pair]   = csa_sum(imag_s, imag_c, imag_b_carry);
-                    assign imag_carry[pair] = csa_carry(imag_s, imag_c, imag_b_carry);
-                end
-            end
+        if (LANES == 1) begin : single_lane
+            assign real_product = {real_high[0][23:0], 8'd0} + {{7{real_low[0][24]}}, real_low[0]};
+            assign imag_product = {imag_high[0][23:0], 8'd0} + {{7{imag_low[0][24]}}, imag_low[0]};
+        end else begin : two_lanes
+            assign real_product = {real_high[0], 8'd0} + {real_high[1], 8'd0} +
+                                  {{8{real_low[0][24]}}, real_low[0]} + {{8{real_low[1][24]}}, real_low[1]};
+            assign imag_product = {imag_high[0], 8'd0} + {imag_high[1], 8'd0} +
+                                  {{8{imag_low[0][24]}}, imag_low[0]} + {{8{imag_low[1][24]}}, imag_low[1]};
         end
     endgenerate
 
-    wire [35:0] real_root_sum   = tree[LEVELS].real_sum[0];
-    wire [35:0] real_root_carry = tree[LEVELS].real_carry[0];
-    wire [35:0] imag_root_sum   = tree[LEVELS].imag_sum[0];
-    wire [35:0] imag_root_carry = tree[LEVELS].imag_carry[0];
-
-    reg [35:0] real_acc_sum;
-    reg [35:0] real_acc_carry;
-    reg [35:0] imag_acc_sum;
-    reg [35:0] imag_acc_carry;
-
-    generate
-        if (PHASES == 1) begin : single_phase
-            assign sum_valid      = m2_valid & m2_last_phase;
-            assign sum_beam       = m2_beam;
-            assign sum_tone       = m2_tone;
-            assign sum_repetition = m2_repetition;
-
-            always @(posedge clk) begin
-                real_acc_sum   <= real_root_sum;
-                real_acc_carry <= real_root_carry;
-                imag_acc_sum   <= imag_root_sum;
-                imag_acc_carry <= imag_root_carry;
-            end
-        end else begin : two_phases
-            // The tree's root pair is registered before the second phase
-            // adds the first phase's pair from the accumulate register, so
-            // that no stage holds more than four adder levels.
-            reg        m1_phase;
-            reg        m2_phase;
-            reg        pair_phase;
-            reg        pair_valid;
-            reg [5:0]  pair_beam;
-            reg [7:0]  pair_tone;
-            reg [3:0]  pair_repetition;
-            reg [35:0] real_pair_sum;
-            reg [35:0] real_pair_carry;
-            reg [35:0] imag_pair_sum;
-            reg [35:0] imag_pair_carry;
-
-            always @(posedge clk) begin
-                if (rst | flush)
-                    pair_valid <= 1'b0;
-                else
-                    pair_valid <= m2_valid & m2_last_phase;
-            end
-
-            always @(posedge clk) begin
-                m1_phase        <= issue_phase;
-                m2_phase        <= m1_phase;
-                pair_phase      <= m2_phase;
-                pair_beam       <= m2_beam;
-                pair_tone       <= m2_tone;
-                pair_repetition <= m2_repetition;
-                real_pair_sum   <= real_root_sum;
-                real_pair_carry <= real_root_carry;
-                imag_pair_sum   <= imag_root_sum;
-                imag_pair_carry <= imag_root_carry;
-            end
-
-            assign sum_valid      = pair_valid;
-            assign sum_beam       = pair_beam;
-            assign sum_tone       = pair_tone;
-            assign sum_repetition = pair_repetition;
-
-            wire [35:0] real_fb_sum   = real_acc_sum & {36{pair_phase}};
-            wire [35:0] real_fb_carry = real_acc_carry & {36{pair_phase}};
-            wire [35:0] imag_fb_sum   = imag_acc_sum & {36{pair_phase}};
-            wire [35:0] imag_fb_carry = imag_acc_carry & {36{pair_phase}};
-
-            wire [35:0] real_s = csa_sum(real_pair_sum, real_pair_carry, real_fb_sum);
-            wire [35:0] real_c = csa_carry(real_pair_sum, real_pair_carry, real_fb_sum);
-            wire [35:0] imag_s = csa_sum(imag_pair_sum, imag_pair_carry, imag_fb_sum);
-            wire [35:0] imag_c = csa_carry(imag_pair_sum, imag_pair_carry, imag_fb_sum);
-
-            always @(posedge clk) begin
-                real_acc_sum   <= csa_sum(real_s, real_c, real_fb_carry);
-                real_acc_carry <= csa_carry(real_s, real_c, real_fb_carry);
-                imag_acc_sum   <= csa_sum(imag_s, imag_c, imag_fb_carry);
-                imag_acc_carry <= csa_carry(imag_s, imag_c, imag_fb_carry);
-            end
-        end
-    endgenerate
-
-    // B = sat(rnd(A, 19))
-    wire [35:0] real_total = real_acc_sum + real_acc_carry + 36'h0_0004_0000;
-    wire [35:0] imag_total = imag_acc_sum + imag_acc_carry + 36'h0_0004_0000;
-    wire [37:0] unused_fraction = {real_total[18:0], imag_total[18:0]};
+    reg [PRODUCT_BITS-1:0] real_product_q;
+    reg [PRODUCT_BITS-1:0] imag_product_q;
 
     always @(posedge clk) begin
-        out_data <= {saturate17(imag_total[35:19]), saturate17(real_total[35:19])};
+        real_product_q <= real_product;
+        imag_product_q <= imag_product;
     end
 
-    assign beam_valid      = out_valid;
-    assign beam_data       = out_data;
-    assign beam_index      = out_beam;
+    // Accumulators of beams g + 4m. Beam g + 4m takes the product times
+    // (-j)^(mc mod 4), a swap of the halves and negations, the latter as
+    // an inversion and a carry in. The first column seeds the sum with the
+    // rounding constant 2^18 in place of the previous group's sum.
+    wire [33:0] finished [0:3];
+
+    genvar m;
+    generate
+        for (m = 0; m < 4; m = m + 1) begin : accumulate
+            localparam [1:0] BEAM = m;
+
+            wire [1:0] turn     = BEAM * m3_step;
+            wire       swap     = turn[0];
+            wire       real_neg = turn[1];
+            wire       imag_neg = turn[1] ^ turn[0];
+
+            wire [PRODUCT_BITS-1:0] real_part = swap ? imag_product_q : real_product_q;
+            wire [PRODUCT_BITS-1:0] imag_part = swap ? real_product_q : imag_product_q;
+
+            wire [35:0] real_term = {{(36 - PRODUCT_BITS){real_part[PRODUCT_BITS-1]}}, real_part} ^ {36{real_neg}};
+            wire [35:0] imag_term = {{(36 - PRODUCT_BITS){imag_part[PRODUCT_BITS-1]}}, imag_part} ^ {36{imag_neg}};
+
+            reg [35:0] real_acc;
+            reg [35:0] imag_acc;
+
+            wire [35:0] real_base = m3_first ? 36'h0_0004_0000 : real_acc;
+            wire [35:0] imag_base = m3_first ? 36'h0_0004_0000 : imag_acc;
+
+            always @(posedge clk) begin
+                real_acc <= real_base + real_term + {35'd0, real_neg};
+                imag_acc <= imag_base + imag_term + {35'd0, imag_neg};
+            end
+
+            wire [37:0] unused_fraction = {imag_acc[18:0], real_acc[18:0]};
+
+            assign finished[m] = {imag_acc[35:19], real_acc[35:19]};
+        end
+    endgenerate
+
+    // group tags, taken at the group's last step and held until its sums
+    // are finished
+    reg [7:0] group_tone;
+    reg [3:0] group_repetition;
+    reg [1:0] group_row;
+    reg [1:0] group_index;
+
+    always @(posedge clk) begin
+        if (group_last) begin
+            group_tone       <= issue_tone;
+            group_repetition <= issue_repetition;
+            group_row        <= issue_row;
+            group_index      <= issue_group;
+        end
+    end
+
+    // holding register: the four sums of a group, shifted out one beam
+    // every SPACING cycles, beam g first
+    reg [33:0]          hold [0:3];
+    reg                 out_active;
+    reg [SLOT_BITS-1:0] out_slot;
+    reg [7:0]           out_tone;
+    reg [3:0]           out_repetition;
+    reg [1:0]           out_row;
+    reg [1:0]           out_group;
+
+    wire out_shift = (SPACING == 1) | ~out_slot[0];
+    wire out_last  = (out_slot == LAST_SLOT);
+
+    always @(posedge clk) begin
+        if (rst | flush)
+            out_active <= 1'b0;
+        else if (hold_load)
+            out_active <= 1'b1;
+        else if (out_last)
+            out_active <= 1'b0;
+    end
+
+    always @(posedge clk) begin
+        if (hold_load)
+            out_slot <= {SLOT_BITS{1'b0}};
+        else
+            out_slot <= out_slot + {{(SLOT_BITS - 1){1'b0}}, 1'b1};
+    end
+
+    always @(posedge clk) begin
+        for (j = 0; j < 4; j = j + 1) begin
+            if (hold_load)
+                hold[j] <= finished[j];
+            else if (out_shift && j < 3)
+                hold[j] <= hold[j + 1];
+        end
+    end
+
+    always @(posedge clk) begin
+        if (hold_load) begin
+            out_tone       <= group_tone;
+            out_repetition <= group_repetition;
+            out_row        <= group_row;
+            out_group      <= group_index;
+        end
+    end
+
+    // B = sat(rnd(A, 19)), the rounding already in the sum
+    assign beam_valid      = out_active & out_shift;
+    assign beam_data       = {saturate17(hold[0][33:17]), saturate17(hold[0][16:0])};
+    assign beam_index      = {out_row, out_slot[SLOT_BITS-1:SLOT_BITS-2], out_group};
     assign beam_tone       = out_tone;
     assign beam_repetition = out_repetition;
 

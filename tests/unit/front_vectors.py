@@ -122,14 +122,16 @@ def accumulator_case(folder, repetitions, shift, kind, seed):
         beams = spatial_tones(rng, repetitions * model.TONES).reshape(repetitions, model.TONES,
                                                                       model.ANTENNAS, 2)
         beams = model.spatial_tone(beams)
+    # store words after every repetition, repetition by repetition
     accumulated = None
+    sums = []
     for repetition in range(repetitions):
         accumulated = model.accumulate(accumulated, beams[repetition], shift, repetition == 0)
-    store = model.beam_store_words(accumulated)
+        sums += model.beam_store_words(accumulated)
     os.makedirs(folder, exist_ok=True)
     write_hex(os.path.join(folder, 'beams.hex'),
               [model.pack_sample(beam) for beam in beams.reshape(-1, 2)], 8)
-    write_hex(os.path.join(folder, 'words.hex'), store, 64)
+    write_hex(os.path.join(folder, 'sums.hex'), sums, 64)
     with open(os.path.join(folder, 'config.txt'), 'w') as handle:
         handle.write('{} {}\n'.format(repetitions, shift))
 
@@ -148,6 +150,7 @@ def main():
         ('acc_r5_s7', 5, 7, 'random'),
         ('acc_r4_s3', 4, 3, 'full'),
         ('acc_r2_s2', 2, 2, 'random'),
+        ('acc_r12_s1', 12, 1, 'full'),
     ]
     for seed, (name, repetitions, shift, kind) in enumerate(cases):
         accumulator_case(os.path.join(arguments.folder, name), repetitions, shift, kind, 100 + seed)

@@ -1,12 +1,12 @@
-// Accumulator with the beam store against the model's accumulation; every
-// store word is read back through the correlator port after each occasion
+// Accumulator and beam store against the model, beams in spatial order
 `timescale 1ns / 1ps
 
 module prach_accumulator_tb;
 
-    localparam TONES = 139;
-    localparam WORDS = 8 * TONES;
-    localparam MAX_BEAMS = 12 * TONES * 64;
+    localparam TONES           = 139;
+    localparam WORDS           = 8 * TONES;
+    localparam MAX_REPETITIONS = 12;
+    localparam MAX_BEAMS       = MAX_REPETITIONS * TONES * 64;
 
     logic clk = 1'b0;
 
@@ -66,7 +66,7 @@ module prach_accumulator_tb;
     );
 
     logic [31:0]  beams [0:MAX_BEAMS-1];
-    logic [255:0] words [0:WORDS-1];
+    logic [255:0] sums  [0:MAX_REPETITIONS*WORDS-1];
 
     int cycle  = 0;
     int passed = 0;
@@ -99,23 +99,97 @@ module prach_accumulator_tb;
                   "control output unknown");
     end
 
+    // position n of a tone carries beam 16p + g + 4m: row, then group, then m
+    function automatic int beam_of(input int position);
+        return 16 * (position / 16) + (position % 16) / 4 + 4 * (position % 4);
+    endfunction
+
     // store port monitor
+    bit tracking;
+    int repetitions_due;
+    int writes [0:WORDS-1];
+    int reads  [0:WORDS-1];
+    int write_total;
     int last_write_cycle;
+    int last_read_cycle;
     int done_cycle;
     int done_count;
-    int waits;
+    int adjacent_pairs;
+
+    task automatic clear_tracking(input int repetitions);
+        repetitions_due  = repetitions;
+        write_total      = 0;
+        last_write_cycle = -10;
+        last_read_cycle  = -10;
+        done_cycle       = 0;
+        done_count       = 0;
+        adjacent_pairs   = 0;
+        for (int word = 0; word < WORDS; word++) begin
+            writes[word] = 0;
+            reads[word]  = 0;
+        end
+    endtask
+
+    // write k of a word, from 0, against the sums after repetition k
+    task automatic check_write(input int word, input logic [255:0] data);
+        logic [255:0] model;
+        int           repetition;
+        int           entry;
+        repetition = writes[word];
+        model      = sums[repetition * WORDS + word];
+        entry      = 0;
+        while (entry < 7 && data[32 * entry +: 32] == model[32 * entry +: 32])
+            entry++;
+        check(data == model,
+              $sformatf("word %0d (tone %0d) written in repetition %0d: beam %0d %h, model %h", word, word / 8,
+                        repetition, 8 * (word % 8) + entry, data[32 * entry +: 32], model[32 * entry +: 32]));
+    endtask
 
     always @(posedge clk) begin
         if (!rst) begin
             check(!(store_read && store_write), "read and write in one cycle");
-            if (store_write)
-                last_write_cycle <= cycle;
             if (acc_done) begin
-                done_count <= done_count + 1;
-                done_cycle <= cycle;
+                done_count++;
+                done_cycle = cycle;
+                if (tracking)
+                    check(write_total == repetitions_due * WORDS,
+                          $sformatf("acc_done after %0d of %0d writes", write_total, repetitions_due * WORDS));
             end
-            if (u_accumulator.write_wait)
-                waits <= waits + 1;
+        end
+
+        if (!rst && tracking) begin
+            if ((store_read || store_write) && done_count != 0)
+                check(1'b0, $sformatf("store access to word %0d at or after acc_done", store_address));
+
+            // reads: one a word in every repetition but the first
+            if (store_read) begin
+                if (store_address >= WORDS) begin
+                    check(1'b0, $sformatf("read of word %0d", store_address));
+                end else begin
+                    check(reads[store_address] + 1 == writes[store_address],
+                          $sformatf("read of word %0d after %0d reads and %0d writes", store_address,
+                                    reads[store_address], writes[store_address]));
+                    reads[store_address]++;
+                end
+                if (last_write_cycle >= cycle - 1)
+                    adjacent_pairs++;
+                last_read_cycle = cycle;
+            end
+
+            // writes: one a word in every repetition, each against the model
+            if (store_write) begin
+                if (store_address >= WORDS || writes[store_address] >= repetitions_due) begin
+                    check(1'b0, $sformatf("write of word %0d beyond its %0d repetitions", store_address,
+                                          repetitions_due));
+                end else begin
+                    check_write(int'(store_address), store_write_data);
+                    writes[store_address]++;
+                    write_total++;
+                end
+                if (last_read_cycle >= cycle - 1)
+                    adjacent_pairs++;
+                last_write_cycle = cycle;
+            end
         end
     end
 
@@ -143,7 +217,7 @@ module prach_accumulator_tb;
                 corr_address = 11'(word);
                 corr_entry   = 3'(entry);
                 read_cycle.push_back(cycle);
-                read_expected.push_back(words[word][32 * entry +: 32]);
+                read_expected.push_back(sums[(repetitions_due - 1) * WORDS + word][32 * entry +: 32]);
                 read_word.push_back(8 * word + entry);
             end
         end
@@ -153,21 +227,27 @@ module prach_accumulator_tb;
         check(read_cycle.size() == 0, "reads left over");
     endtask
 
-    // beams in spatial order, one every pace cycles, with gaps between tones
-    task automatic send(input int repetitions, input int count, input int pace, input int gap_limit);
+    // beams in spatial order, one every pace cycles; the gap before a tone
+    // runs through 0 to gap_limit cycles, so the first reads of a tone meet
+    // the last writes of the tone before at every offset
+    task automatic send(input int count, input int pace, input int gap_limit);
+        int tone;
+        int beam;
         for (int k = 0; k < count; k++) begin
-            if (k % 64 == 0 && gap_limit > 0) begin
-                repeat ($urandom % (gap_limit + 1)) begin
+            tone = k / 64;
+            beam = beam_of(k % 64);
+            if (k % 64 == 0) begin
+                repeat (tone % (gap_limit + 1)) begin
                     @(negedge clk);
                     beam_valid = 1'b0;
                 end
             end
             @(negedge clk);
             beam_valid      = 1'b1;
-            beam_data       = beams[k];
-            beam_index      = 6'(k % 64);
-            beam_tone       = 8'((k / 64) % TONES);
-            beam_repetition = 4'(k / (64 * TONES));
+            beam_data       = beams[64 * tone + beam];
+            beam_index      = 6'(beam);
+            beam_tone       = 8'(tone % TONES);
+            beam_repetition = 4'(tone / TONES);
             for (int idle = 1; idle < pace; idle++) begin
                 @(negedge clk);
                 beam_valid = 1'b0;
@@ -190,8 +270,9 @@ module prach_accumulator_tb;
         int file;
         int repetitions;
         int shift;
-        int count;
         int failed_before;
+        int missing;
+        int first_missing;
         failed_before = failed;
         file = $fopen({folder, "/config.txt"}, "r");
         if (file == 0)
@@ -199,26 +280,41 @@ module prach_accumulator_tb;
         void'($fscanf(file, "%d %d", repetitions, shift));
         $fclose(file);
         $readmemh({folder, "/beams.hex"}, beams);
-        $readmemh({folder, "/words.hex"}, words);
-        count = repetitions * TONES * 64;
+        $readmemh({folder, "/sums.hex"}, sums);
 
+        clear_tracking(repetitions);
+        tracking = 1'b1;
         start_occasion(repetitions, shift);
-        done_count = 0;
-        waits      = 0;
-        send(repetitions, count, pace, gap_limit);
+        send(repetitions * TONES * 64, pace, gap_limit);
         repeat (40) @(negedge clk);
-        check(done_count == 1, $sformatf("%s: %0d acc_done pulses", folder, done_count));
-        check(done_cycle == last_write_cycle + 1,
-              $sformatf("%s: acc_done at %0d, last write at %0d", folder, done_cycle, last_write_cycle));
-        check(!store_read && !store_write && store_address == 0 && store_write_data == 0 && !acc_done,
-              $sformatf("%s: store port not quiet after acc_done", folder));
-        if (gap_limit > 0) begin
-            $display("%s: %0d writes waited for a read", folder, waits);
-            check(waits > 0, $sformatf("%s: no write met a read", folder));
+
+        // every word read and written once a repetition, then acc_done
+        missing       = 0;
+        first_missing = 0;
+        for (int word = 0; word < WORDS; word++) begin
+            if (writes[word] != repetitions || reads[word] != repetitions - 1) begin
+                if (missing == 0)
+                    first_missing = word;
+                missing++;
+            end
         end
+        check(missing == 0,
+              $sformatf("%s: %0d words with wrong access counts, first word %0d: %0d reads, %0d writes",
+                        folder, missing, first_missing, reads[first_missing], writes[first_missing]));
+        check(done_count == 1, $sformatf("%s: %0d acc_done pulses", folder, done_count));
+        check(done_cycle > last_write_cycle,
+              $sformatf("%s: acc_done at %0d, last write at %0d", folder, done_cycle, last_write_cycle));
+        check(!store_read && !store_write && !acc_done,
+              $sformatf("%s: store port busy after acc_done", folder));
+        if (gap_limit > 0)
+            check(adjacent_pairs > 0, $sformatf("%s: no read and write in adjacent cycles", folder));
+        tracking = 1'b0;
+
         read_back();
-        $display("%s: repetitions %0d, shift %0d, pace %0d, %0d failed", folder, repetitions, shift, pace,
-                 failed - failed_before);
+        $display("%s: repetitions %0d, shift %0d, pace %0d, gaps to %0d, %0d failed", folder, repetitions,
+                 shift, pace, gap_limit, failed - failed_before);
+        $display("%s: acc_done %0d cycles after the last write, %0d read and write pairs in adjacent cycles",
+                 folder, done_cycle - last_write_cycle, adjacent_pairs);
     endtask
 
     string root;
@@ -227,22 +323,20 @@ module prach_accumulator_tb;
         if (!$value$plusargs("vectors=%s", root))
             root = "vectors";
 
-        rst          = 1'b1;
-        flush        = 1'b0;
-        beam_valid   = 1'b0;
-        beam_data    = 32'd0;
-        beam_index   = 6'd0;
-        beam_tone    = 8'd0;
+        rst             = 1'b1;
+        flush           = 1'b0;
+        beam_valid      = 1'b0;
+        beam_data       = 32'd0;
+        beam_index      = 6'd0;
+        beam_tone       = 8'd0;
         beam_repetition = 4'd0;
-        cfg_shift    = 3'd0;
+        cfg_shift       = 3'd0;
         cfg_repetitions = 4'd1;
-        corr_read    = 1'b0;
-        corr_address = 11'd0;
-        corr_entry   = 3'd0;
-        last_write_cycle = 0;
-        done_cycle   = 0;
-        done_count   = 0;
-        waits        = 0;
+        corr_read       = 1'b0;
+        corr_address    = 11'd0;
+        corr_entry      = 3'd0;
+        tracking        = 1'b0;
+        clear_tracking(1);
         repeat (5) @(negedge clk);
         rst = 1'b0;
 
@@ -253,7 +347,7 @@ module prach_accumulator_tb;
         $readmemh({root, "/acc_r12_s0/beams.hex"}, beams);
         start_occasion(12, 0);
         done_count = 0;
-        send(12, 3 * TONES * 64 / 2 + 5, 1, 0);
+        send(3 * TONES * 64 / 2 + 5, 2, 0);
         start_occasion(12, 0);
         check(done_count == 0, "acc_done of an abandoned occasion");
 
@@ -261,7 +355,7 @@ module prach_accumulator_tb;
         // starts in the first cycle after it
         start_occasion(12, 0);
         fork
-            send(12, TONES * 64 / 2, 1, 0);
+            send(TONES * 64 / 2, 1, 0);
         join_none
         repeat (3000) @(negedge clk);
         rst = 1'b1;
@@ -276,9 +370,12 @@ module prach_accumulator_tb;
             end
         join_none
         run_case({root, "/acc_r12_s0"}, 1, 0);
+
+        // gaps between tones, at both rates
         run_case({root, "/acc_r5_s7"}, 1, 12);
         run_case({root, "/acc_r4_s3"}, 2, 12);
         run_case({root, "/acc_r2_s2"}, 1, 6);
+        run_case({root, "/acc_r12_s1"}, 2, 9);
 
         $display("prach_accumulator_tb: %0d passed, %0d failed", passed, failed);
         if (failed != 0)

@@ -1,4 +1,4 @@
-// Ingress and spatial unit against the model's beams, with throughput
+// Ingress and spatial unit against the model's beams, in order and rate
 `timescale 1ns / 1ps
 
 module prach_spatial_tb;
@@ -112,24 +112,41 @@ module prach_spatial_tb;
                   "control output unknown");
     end
 
+    // position n of a tone carries beam 16p + g + 4m: row, then group, then m
+    function automatic int beam_of(input int position);
+        return 16 * (position / 16) + (position % 16) / 4 + 4 * (position % 4);
+    endfunction
+
     // consumer: every beam in order, compared with the model
     bit expecting = 1'b0;
     int received  = 0;
     int beam_cycle [0:REPETITIONS*TONES*64-1];
 
     always @(posedge clk) begin
+        int beam;
+        int tone;
         if (!rst && beam_valid) begin
             if (!expecting || received >= REPETITIONS * TONES * 64) begin
                 check(1'b0, $sformatf("beam %0d of tone %0d when none is due", beam_index, beam_tone));
             end else begin
-                check(beam_data == beams[received],
-                      $sformatf("beam %0d: data %h, model %h", received, beam_data, beams[received]));
-                check(int'(beam_index) == received % 64,
-                      $sformatf("beam %0d: index %0d", received, beam_index));
-                check(int'(beam_tone) == (received / 64) % TONES,
-                      $sformatf("beam %0d: tone %0d", received, beam_tone));
-                check(int'(beam_repetition) == received / (64 * TONES),
-                      $sformatf("beam %0d: repetition %0d", received, beam_repetition));
+                beam = beam_of(received % 64);
+                tone = received / 64;
+                check(int'(beam_index) == beam,
+                      $sformatf("position %0d of tone %0d: beam %0d, expected %0d", received % 64, tone,
+                                beam_index, beam));
+                check(beam_data == beams[64 * tone + beam],
+                      $sformatf("beam %0d of tone %0d: data %h, model %h", beam, tone, beam_data,
+                                beams[64 * tone + beam]));
+                check(int'(beam_tone) == tone % TONES,
+                      $sformatf("beam %0d of tone %0d: tone %0d", beam, tone, beam_tone));
+                check(int'(beam_repetition) == tone / TONES,
+                      $sformatf("beam %0d of tone %0d: repetition %0d", beam, tone, beam_repetition));
+
+                // within a tone the beams leave at the full rate of SPATIAL_MACS
+                if (received % 64 != 0)
+                    check(cycle - beam_cycle[received - 1] == BEAM_CYCLES,
+                          $sformatf("beam %0d of tone %0d: %0d cycles after the previous beam", beam, tone,
+                                    cycle - beam_cycle[received - 1]));
                 beam_cycle[received] = cycle;
                 received++;
             end
@@ -192,6 +209,8 @@ module prach_spatial_tb;
 
     string folder;
     int    spacing;
+    int    gap_beam;
+    int    gap_cycles;
 
     initial begin
         if (!$value$plusargs("vectors=%s", folder))
@@ -226,10 +245,20 @@ module prach_spatial_tb;
         $display("SPATIAL_MACS %0d: accepted tlast spacing %0d cycles, limit %0d", SPATIAL_MACS, spacing, SPACING);
         check(spacing <= SPACING, "tlast spacing over the limit");
 
-        // repetition 1 runs with no gap between beams
-        check(beam_cycle[2 * TONES * 64 - 1] - beam_cycle[TONES * 64] == (TONES * 64 - 1) * BEAM_CYCLES,
-              $sformatf("repetition 1 beams span %0d cycles",
-                        beam_cycle[2 * TONES * 64 - 1] - beam_cycle[TONES * 64]));
+        // with the input always valid no gap opens between tones
+        gap_beam   = 0;
+        gap_cycles = 0;
+        for (int k = 1; k < REPETITIONS * TONES * 64; k++) begin
+            if (gap_beam == 0 && beam_cycle[k] - beam_cycle[k - 1] != BEAM_CYCLES) begin
+                gap_beam   = k;
+                gap_cycles = beam_cycle[k] - beam_cycle[k - 1];
+            end
+        end
+        check(gap_beam == 0,
+              $sformatf("beam %0d of the sustained run leaves %0d cycles after the one before", gap_beam,
+                        gap_cycles));
+        $display("SPATIAL_MACS %0d: %0d beams in %0d cycles", SPATIAL_MACS, REPETITIONS * TONES * 64,
+                 beam_cycle[REPETITIONS * TONES * 64 - 1] - beam_cycle[0] + 1);
 
         // a flush in the middle of tone 0's beams stops them at once
         received = 0;
