@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``prach`` is a flat hard block of 392.256 x 130.680 um in ASAP7 that sits in the
+``prach`` is a flat hard block of 375.408 x 125.280 um in ASAP7 that sits in the
 strip between the uplink front end (north) and the fronthaul packetizer
 (south). This page gives what chip integration needs beyond the interface
 document: the outline and pin sides, clocks and resets, the power grid, and
@@ -12,39 +12,47 @@ Outline and zones
 -----------------
 
 The die is sized from the synthesized cell area plus the macro area at 54%
-utilization with a 3:1 outline. At RTL freeze (commit b38fd5c) that gave
+utilization with a 3:1 outline. For release 1.1, whose spatial transform
+shares each azimuth product across four beams, that gives
 
 .. code-block:: none
 
-   cells   10,382 um2 (synthesis, SPATIAL_MACS = 4)
+   cells   8,119 um2 (synthesis, SPATIAL_MACS = 4)
    macros  17,289 um2 (5 x 2,793 + 2 x 1,404 + 281 + 234, from the LEF views)
-   core    (10,382 + 17,289) / 0.54 = 51,243 um2
-   height  sqrt(51,243 / 3) = 130.7 um, in pairs of rows (0.540 um): 130.680 um
-   width   51,243 / 130.680 = 392.1 um, in steps of 0.432 um: 392.256 um
+   core    (8,119 + 17,289) / 0.54 = 47,052 um2
+   height  sqrt(47,052 / 3) = 125.2 um, in pairs of rows (0.540 um): 125.280 um
+   width   47,052 / 125.280 = 375.6 um, in steps of 0.432 um: 375.408 um
 
-The outline has been fixed at 392.256 x 130.680 um (51,260 um2, 3.00:1) since
-then. The floorplan script takes it as given and stops if the netlist no
-longer fills it at 54%, and the floorplan check holds the die to it. The
-zones run west to east in the order of the data flow. Widths and areas are
-those of run R3.
+The outline is fixed at 375.408 x 125.280 um (47,031 um2, 3.00:1). Release
+1.0 was sized the same way from its own netlist (10,382 um2 of cells) at
+392.256 x 130.680 um. The floorplan script takes the outline as given and
+stops if the netlist no longer fills it at 54%, the floorplan check holds the
+die to it, and the sign-off configuration holds it as a goal of its own,
+inside the specification's 51,261 um2. The zones run west to east in the
+order of the data flow. Widths and areas are those of run R4.
 
 ====  ========  ==========================================  ===========
 zone  width     contents                                    cell area
 ====  ========  ==========================================  ===========
-A     9.9 um    AHB-Lite slave, registers, crossings         463 um2
+A     9.9 um    AHB-Lite slave, registers, crossings         399 um2
                 (fenced during global placement)
-B     53.1 um   ingress, spatial transform, accumulator,     3,837 um2
+B     33.7 um   ingress, spatial transform, accumulator,     2,179 um2
                 sequencer
-C     214.2 um  five beam-store banks flush with the south   758 um2
+C     214.3 um  five beam-store banks flush with the south   750 um2
                 edge, three pin channels of 16 um, a band
-                of 47 um above the banks for the bank
+                of 41 um above the banks for the bank
                 registers, hold buffers and buses
-D     114.9 um  root store, register files, peak store,      5,321 um2
+D     117.5 um  root store, register files, peak store,      4,790 um2
                 correlator, detector, merge, report
 ====  ========  ==========================================  ===========
 
-Zones A and B are sized at 55% density of their own cells. Zone C is fixed by
-the banks and channels, and zone D takes the rest. Only zone A is fenced,
+Zones A and B are sized at 55% density of their own cells, but zone A is
+never narrower than the buffers of its west pins need and zone B never
+narrower than its 67 north pins need. In release 1.1 the pins set zone B
+(33.7 um, where its cells alone would give 31.6 um). Zone C is fixed by the
+banks and channels, and zone D takes the rest. With the lower die the band
+above the banks is 41 um instead of 47 um, and global routing was checked
+there before detailed routing (run R4). Only zone A is fenced,
 because the layout tool keeps buffers out of every placement region, and the
 other zones' cells find their places by their connections to the macros and
 pins. The fence holds during global placement only. Repair adds its buffers
@@ -70,22 +78,22 @@ floorplan check fails when any edge's pins are out of this order, and
 ======  =====  ==================================================  =========  ==================
 edge    layer  order                                               pitch      first to last
 ======  =====  ==================================================  =========  ==================
-north   M5     west to east: ``s_axis_tdata[0]`` to ``[63]``,      0.384 um   23.868 to 51.228
+north   M5     west to east: ``s_axis_tdata[0]`` to ``[63]``,      0.384 um   14.124 to 41.580
                ``s_axis_tvalid``, ``s_axis_tlast``,
                ``s_axis_tready``
-south   M5     west to east: ``m_axis_tdata[0]`` to ``[63]``,      0.384 um   322.140 to 349.404
+south   M5     west to east: ``m_axis_tdata[0]`` to ``[63]``,      0.384 um   303.996 to 331.260
                ``m_axis_tvalid``, ``m_axis_tlast``,
                ``m_axis_tready``
-west    M4     north to south, AHB-Lite: ``ahb_hsel``,             0.576 um   101.916 to 48.924
+west    M4     north to south, AHB-Lite: ``ahb_hsel``,             0.576 um   99.180 to 46.188
                ``ahb_haddr[0]`` to ``[11]``, ``ahb_htrans``,
                ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot`` (e     h
                from bit 0), ``ahb_hwrite``, ``ahb_hready``,
                ``ahb_hwdata[0]`` to ``[31]``, ``ahb_hrdata[0]`
                to ``[31]``, ``ahb_hreadyout``, ``ahb_hresp``
-west    M4     occasion strobe: ``occasion_start``                 0.576 um   46.620
-west    M4     clocks and resets: ``hclk``, ``hresetn``,           0.576 um   44.316 to 42.588
+west    M4     occasion strobe: ``occasion_start``                 0.576 um   43.884
+west    M4     clocks and resets: ``hclk``, ``hresetn``,           0.576 um   41.532 to 39.804
                ``clk``, ``rst_n``
-west    M4     scan: ``scan_en``, ``scan_in[0]`` to ``[7]``,       0.576 um   40.284 to 31.068
+west    M4     scan: ``scan_en``, ``scan_in[0]`` to ``[7]``,       0.576 um   37.500 to 28.284
                ``scan_out[0]`` to ``[7]``
 ======  =====  ==================================================  =========  ==================
 
@@ -112,46 +120,81 @@ an inverted output, so each chain inverts at every stage.
 Size
 ----
 
-The plan sized the design at about 50,000 placed cells. The trial netlist is
-larger at both values of the sizing parameter.
+The plan sized the design at about 50,000 placed cells. Release 1.0 placed
+85,186 (run R3). Release 1.1 takes out the cells whose cause was found and
+keeps the function bit for bit, and places 64,561 (run R4).
 
-========================  ==============  ==============  ======================
-count (run)               SPATIAL_MACS 8  SPATIAL_MACS 4  note
-========================  ==============  ==============  ======================
-synthesized cells (P1)    78,757          71,946          flip-flops 15,401 and
-                                                          14,990
-placed cells (P1)                         79,219          without 4,034 tap
-                                                          cells; 7,899 repair
-                                                          buffers and inverters
-estimate after the clock  about 87,000    about 85,000    about 1,700 macro
-tree and hold repair                                      inputs with three hold
-                                                          buffers each, and the
-                                                          tree
-routed cells (R2)                         81,216          455 clock buffers,
-                                                          about 2,800 hold
-                                                          buffers; 71,425 after
-                                                          synthesis
-routed cells (R3)                         85,186          the same RTL; about
-                                                          4,000 more buffers
-                                                          from the placement's
-                                                          150 ps slew limit
-========================  ==============  ==============  ======================
+============================  ==============  ==============  =====================
+count (run)                   SPATIAL_MACS 8  SPATIAL_MACS 4  note
+============================  ==============  ==============  =====================
+synthesized, release 1.0      78,757          71,946          flip-flops 15,401 and
+(P1)                                                          14,990
+routed, release 1.0 (R3)                      85,186          3,546 hold cells
+synthesized, release 1.1      58,900          56,625          flip-flops 14,252 and
+                                                              14,148
+placed, release 1.1 (P4)      64,910          64,028          without 3,591 taps
+                                                              (3,609 at 8)
+routed, release 1.1 (R4)      66,547          64,561          550 clock buffers,
+                                                              1,169 hold cells
+============================  ==============  ==============  =====================
 
-We run the spatial transform at half rate (``SPATIAL_MACS = 4``, one beam every
-two cycles), which is nearest the planned size. The routed count confirms the
-choice: at 85,186 cells (run R3) the block is 70% over the planned 50,000,
-and full rate would add about 7,000 more. The corrected plan is therefore
-about 85,000 placed cells. The largest departures from
-the unit estimates are the detector (7,300 cells against 3,000, from 16
-windows with a running and a held peak of 40 bits each), the report FIFO
-(3,900 against 500, 16 words of 65 bits in flip-flops), the ingress (6,500
-against 3,000, two tone buffers of 1,024 bits) and the correlator (18,600
-against 14,000, four complex multipliers of about 2,700 cells each). About
-15,900 inverters come from the scan flip-flops' inverted outputs. The
-azimuth products of the spatial transform could be shared between the four
-beams whose coefficients differ by a factor of -j, which would remove about
-three quarters of its multipliers at the same throughput. That is an
-architecture change and has not been made.
+The counts at ``SPATIAL_MACS = 8`` come from a trial of the same commit on an
+outline sized for that netlist (377.568 x 125.820 um) through routing. Half
+rate (``SPATIAL_MACS = 4``, one beam every two cycles) stays nearest the
+planned size, now by about 2,000 cells.
+
+Each cause was judged at placement before its fix was kept.
+
+====================================  ================  ===================================
+cause                                 plan's estimate   measured
+====================================  ================  ===================================
+four spatial multipliers at half      about 12,000      synthesis 66,591 to 56,625 cells;
+rate, where one serves when each      cells             the spatial unit alone 16,342 to
+product is shared by four beams                         7,191 (unit synthesis)
+fractional-drive cells barred in      not estimated     synthesis of the release 1.0 RTL
+synthesis and repair                                    71,425 to 66,591 cells, and 10,382
+                                                        to 9,198 um2
+the placement's 150 ps slew limit on  about 4,000       on the release 1.0 RTL with
+every net                             buffers           fractional-drive cells, 82,495 to
+                                                        71,642 placed cells (trials X0 and
+                                                        X4), and slack -5.6 to +39.8 ps
+hold buffers on the macro inputs      about 2,800       5 of R3's 3,546 hold cells were on
+                                                        macro inputs. Routed hold cells fell
+                                                        to 1,169 (R4)
+====================================  ================  ===================================
+
+The slew limit was a cure for chains of x1 inverters at up to 320 ps a stage
+(run P2b). With the fractional-drive cells allowed it buffered far more
+nets, since those cells give about three times the slew of an x1 on the
+same wire. It now holds only nets driven by fractional-drive cells and x1
+inverters, which grow a size within their family or, where the family has no
+larger size, get a buffer. The placement reports list any such net still
+over 150 ps after legalizing (none in run P4).
+
+The plan put about 2,800 hold buffers on the macros' inputs. At FF in run
+R3 the clock reaches bank 0's clock pin at 264.3 ps against 229.5 ps at the
+register that launches its write data, 6 ps later once the common path is
+credited, and the macro asks 50 ps of hold plus the 8 ps of uncertainty.
+The register's clock-to-output (57 ps) and the wire give the pin 16 ps of
+slack with no buffer, so the macros were not the cause. Of R3's 3,546 hold
+cells about 2,200 sat on the scan inputs of flip-flops, because the chains
+were stitched by location before the clock tree, so that 4,872 steps of a
+chain ran between flip-flops on different clock leaves. Another 730 sat on
+flip-flop data inputs. The clock tree stage now stitches each chain again by
+clock leaf (817 steps between leaves on R3's placement), and hold repair may
+use the kit's delay cells. On R3's placement the stage's hold cells went
+from 1,488 to 1,096 with the delay cells and to 585 with the new chains, at
+the same FF hold slack (+6.9 and +7.8 ps). The hold margin was not changed.
+
+The remaining distance to 50,000 lies mostly in units that came out larger
+than the plan's estimates: the correlator (18,955 cells after synthesis
+against 14,000, four complex multipliers), the detector (6,910 against
+3,000, 16 windows with a running and a held peak of 40 bits each), the
+ingress (4,395 against 3,000, two tone buffers of 1,024 bits) and the report
+FIFO (3,123 against 500, 16 words of 65 bits in flip-flops). The report FIFO
+and the tone buffers are function and stay. The scan flip-flops' inverted
+outputs are not a lever either, since the registers keep their polarity for
+equivalence.
 
 Leakage recovery
 ----------------
@@ -181,17 +224,19 @@ stops when no candidate is left.
 The guard band is 10 ps of setup and 5 ps of hold against the recovery's own
 timing, which reads the closure's parasitics. In runs R2 and R3 the flow's
 last timing was 13.1 and 9.2 ps more pessimistic than sign-off on setup at SS,
-and 0.0 and 0.3 ps more optimistic on hold at FF. A trial of the recovery on
+and 0.0 and 0.3 ps more optimistic on hold at FF. In run R4 the pairs are
+8.7 ps (setup) and 2.2 ps (hold). A trial of the recovery on
 R2's database showed that a swapped path can read up to 3.8 ps better in the
 flow than at sign-off. The band covers that spread with room to spare on
 setup, and the hold band stays well above the 0.3 ps seen, although a slower
 cell can only add to a path's hold slack.
 
 The leakage goal of the recovered layout is derived from the closure run
-R3, whose 1.1985 mW at TT is 1.160 mW for the nine macros' views and
-38.4 uW for the standard cells. The macros' part is beyond the recovery, so
+R4, whose 1.1826 mW at TT is 1.1601 mW for the nine macros' views and
+22.5 uW for the standard cells. The macros' part is beyond the recovery, so
 the goal asks it to take at least a third off the cells' part, which is at
-most 1.186 mW in all.
+most 1.176 mW in all. Release 1.0 derived 1.186 mW the same way from run
+R3 (38.4 uW of cells).
 
 Hand-off views
 --------------

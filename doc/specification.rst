@@ -503,9 +503,10 @@ Floorplan
 ---------
 
 The outline is a 3:1 strip between the front end (north) and the fronthaul
-packetizer (south), at 54% starting utilization. For the netlist of the RTL
-freeze that is 392.256 x 130.680 um, and the outline stays fixed at that
-size from then on. The ingress pins lie on the
+packetizer (south), at 54% starting utilization. For the netlist of release
+1.1, with shared azimuth products, that is 375.408 x 125.280 um, and the
+outline stays fixed at that size from then on (release 1.0 had 392.256 x
+130.680 um). The ingress pins lie on the
 north edge over the spatial zone, the report pins on the south edge under
 zone D, and the control, strobe, clock, reset and scan pins on the west edge.
 Signals route on M1 to M7. M8 and M9 carry only the power mesh, which is fed
@@ -528,5 +529,5 @@ pairs mirrored about the vertical axis (``MY``), so that two banks share one
 pin channel. Pin channels and gaps under 14 um are placement blockages, used
 only for routing, because their rows would get no tap cells. No macro is
 rotated. The outline and the zone widths are derived in the integration
-notes from the synthesis at RTL freeze, and every pin's place in the order of
+notes from the synthesis of release 1.1, and every pin's place in the order of
 its bus is given there too.

@@ -106,3 +106,15 @@ reason = "held on hclk from the request until the acknowledge; the compute side 
 scheme = "qualified"
 from = ["u_registers.u_compute.read_data_q"]
 reason = "held on clk until the request falls; the bus side takes it once the synchronized acknowledge arrives"
+
+# Outline of release 1.1: 54% starting utilization of the netlist with
+# shared azimuth products, in a 3:1 strip, fixed at 375.408 x 125.280 um.
+[[goal]]
+figure = "die_width_um"
+min = 375.407
+max = 375.409
+
+[[goal]]
+figure = "die_height_um"
+min = 125.279
+max = 125.281
