@@ -36,7 +36,7 @@ step floorplan make check-floorplan
 step xcheck make xcheck
 step xcheck-netlist make xcheck-netlist XCHECK_NETLIST=build/flow/placed.v
 step gate-check make gate-check
-step scan-shift make scan-shift SCAN_NETLIST=build/flow/placed.v
+step scan-shift make scan-shift SCAN_NETLIST=build/flow/placed.v SCAN_CHAINS=build/flow/scan_chains.txt
 step vt-mix make vt-mix VT_LAYOUT=build/flow/placed.v
 step floorplan-fails make check-floorplan-fails
 
