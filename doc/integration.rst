@@ -300,51 +300,53 @@ clocks stay ideal and the budgets count from the clock ports.
 Timing at the top
 ~~~~~~~~~~~~~~~~~
 
-These figures come from the hand-off views of the release, which are those
-of run V1's recovered layout, with 0 ps transition at the ports and 4 fF on
-the outputs, and from sign-off of that run. Latency, clock-to-output and
-setup and hold at the ports count from the edge at the ``clk`` port, as a
-range over the bits.
+These figures come from the hand-off views of release 1.1, which are those
+of run V2's recovered layout, and from sign-off of runs R4 and V2. From the
+views, each figure is the table entry at the smallest transition and the
+load nearest 4 fF, as a range over the bits and both edges. Latency,
+clock-to-output and setup and hold at the ports count from the edge at the
+``clk`` port.
 
 =================================================  ===============  ===============
 figure                                             SS               FF
 =================================================  ===============  ===============
-``clk`` latency, port to registers (views)         314 to 387 ps    196 to 266 ps
-``clk`` mean arrival at registers (sign-off)       365 ps           230 ps
-``hclk`` mean arrival at registers (sign-off)      118 ps           67 ps
-``m_axis_tdata`` clock-to-output                   463 to 518 ps    276 to 299 ps
-``s_axis_tdata`` setup                             -126 to -86 ps   -107 to -96 ps
-``s_axis_tdata`` hold                              183 to 208 ps    147 to 162 ps
-``clk`` minimum period                             894.0 ps         509.8 ps
-hold slack inside the block (sign-off)             +28.1 ps         +7.7 ps
+``clk`` latency, port to registers (views)         300 to 354 ps    189 to 224 ps
+``clk`` mean arrival at registers (sign-off)       352 ps           218 ps
+``hclk`` mean arrival at registers (sign-off)      127 ps           72 ps
+``m_axis_tdata`` clock-to-output                   462 to 568 ps    272 to 312 ps
+``s_axis_tdata`` setup                             -111 to -51 ps   -101 to -79 ps
+``s_axis_tdata`` hold                              153 to 196 ps    130 to 153 ps
+``clk`` minimum period                             894.0 ps         591.0 ps
+hold slack inside the block (sign-off)             +29.5 ps         +7.3 ps
 =================================================  ===============  ===============
 
 The port budgets of the specification (*Port budgets*) count from the mean
 clock arrival at the block's registers. The top's tree must therefore reach
-the ``clk`` port early by the block's own latency, 365 ps at SS and 230 ps at
+the ``clk`` port early by the block's own latency, 352 ps at SS and 218 ps at
 FF, so that the block's registers are clocked with those of the front end and
-the packetizer, and ``hclk`` early by 118 ps and 67 ps. The sign-off figures
+the packetizer, and ``hclk`` early by 127 ps and 72 ps. The sign-off figures
 include the x4 buffer that drives each port in the block's constraints. The
-latency moves by 135 ps between the corners, so a top tree that is balanced
+latency moves by 134 ps between the corners, so a top tree that is balanced
 at SS must be checked again at FF. The minimum period of ``clk`` passes
 through the SRAMs, whose views are typical only, so it is an estimate.
 
-The block leaves 7.7 ps of hold at FF. The models hold only the arcs at the
-ports, so the top must time the block flat (its netlist and the SPEF of each
-corner) at FF with the top's own clock tree, and drive ``clk`` and ``hclk``
-with at least an x4 buffer, as the block was closed with that slew.
+The block leaves 7.3 ps of hold at FF, on the write data of beam-store bank
+2. The models hold only the arcs at the ports, so the top must time the block
+flat (its netlist and the SPEF of each corner) at FF with the top's own clock
+tree, and drive ``clk`` and ``hclk`` with at least an x4 buffer, as the block
+was closed with that slew.
 
 Supply
 ~~~~~~
 
 The block's supply pins are its M9 straps, 1.6 um wide and over the full
-height: ``VSS`` at x = 1.2 + 21.6k um (19 straps) and ``VDD`` 3.6 um to the
-right of each but the last (18 straps). M8 carries the block's own mesh,
+height: ``VSS`` at x = 1.2 + 21.6k um and ``VDD`` 3.6 um to the right of
+each, 18 straps of each. M8 carries the block's own mesh,
 and the abstract obstructs M1 to M9 over the whole block apart from these
 pins. The top feeds the straps from the Pad layer through V9, or continues them with its own M9 straps at the same
 positions across the north and south edges, which the pins reach. The
-block's static drop is 1.49% (10.4 mV, run V1) fed from every M9 strap. The
-top's drop up to the straps adds to it, so the top has 1.51% of the
+block's static drop is 1.56% (10.9 mV, run V2) fed from every M9 strap. The
+top's drop up to the straps adds to it, so the top has 1.44% of the
 specification's 3% a rail left.
 
 Pins, resets and crossings

@@ -18,14 +18,22 @@ R1     df5136c  routed       +22.0   0        +7.4    0         17     51,147 di
 R2     203c21f  routed       +33.2   0        +8.4    0         0      51,260 die  81,216
 R3     ff62488  routed       +38.7   0        +7.7    0         0      51,260 die  85,186
 V1     77dd1f4  recovery     +7.5    0        +7.7    0         0      51,260 die  85,186
+P4     72f01dd  placement    +31.1   0        +33.1                    27,188      64,028
+R4     72f01dd  routed       +39.5   0        +7.3    0         0      47,031 die  64,561
+V2     72f01dd  recovery     +11.8   0        +7.3    0         0      47,031 die  64,561
 =====  =======  ===========  ======  =======  ======  ========  =====  ==========  ======
 
 The sign-off command's own table of figures is ``runs/signoff.csv``, written
 by ``make signoff RECORD=--record``.
 
-The release record (``release``) is the sign-off of commit 10a30de from a
-clean checkout, which rebuilt R3 and V1 exactly, with the four further DRC
-draws on the recovered layout.
+The release record of release 1.0 (``release``) is the sign-off of commit
+10a30de from a clean checkout, which rebuilt R3 and V1 exactly, with the
+four further DRC draws on the recovered layout. Release 1.1 (runs P4, R4
+and V2, the RTL with shared azimuth products) has its own
+(``release-1.1``).
+
+The trials behind each change of release 1.1 (X0 to X4 on the release 1.0
+RTL, and the full-rate value of the sizing parameter) are in P4's record.
 
 Runs that judge one part of a layout rather than build one have a record
 but no row: ``ir1`` compares the flow's static drop analysis with sign-off's
