@@ -46,8 +46,10 @@ module prach_correlator_ifft_tb;
         repeat (4) @(negedge clk);
         rst = 1'b0;
 
-        // a stretch of junk before the first frame, as after a drain start
-        repeat (37) begin
+        // Junk for longer than the pipeline before the first frame, as when
+        // a reset is followed by an idle spell, so that a fill count left
+        // running by the reset would start an output that no sync asked for.
+        repeat (LATENCY + 37) begin
             @(negedge clk);
             in_data = $urandom;
         end
