@@ -30,7 +30,8 @@ The release record of release 1.0 (``release``) is the sign-off of commit
 10a30de from a clean checkout, which rebuilt R3 and V1 exactly, with the
 four further DRC draws on the recovered layout. Release 1.1 (runs P4, R4
 and V2, the RTL with shared azimuth products) has its own
-(``release-1.1``).
+(``release-1.1``), the sign-off of commit 44055fb from a clean checkout,
+which rebuilt R4 and V2 exactly, with four further DRC draws on V2.
 
 The trials behind each change of release 1.1 (X0 to X4 on the release 1.0
 RTL, and the full-rate value of the sizing parameter) are in P4's record.

@@ -18,7 +18,10 @@ cell barred, the platform's stock list. Freed (the delay cells stay barred
 outside hold repair), synthesis of the release 1.0 RTL went from 71,425 to
 66,591 cells and from 10,382 to 9,198 um2. The fractional-drive cells did
 not stay barred: no timing, pin access or router fault was found with them
-through routing (trial X4 on the release 1.0 RTL, and run R4).
+through routing (trial X4 on the release 1.0 RTL, and run R4). The delay
+cells (``HB1xp67`` and its kin) stay barred outside hold repair: freed in a
+first trial, they came in as the buffers of 238 ports and on repaired data
+paths, where a trial of the clock tree stage missed by 238.6 ps.
 
 Slew repair. With those cells, the 150 ps limit on every net of run P3
 buffered far more than before (trial X0). Trial X1 held only nets driven by

@@ -84,6 +84,9 @@ The Vt-mix report (``make vt-report``) gives the cells that stay at LVT by
 unit. Most of them are in the correlator's and the spatial transform's
 multipliers, where setup at SS holds them.
 
-Not checked: the DRC deck's other windows (four more draws on this layout
-are in the release record), and the macros' timing beyond their
-typical-only views, whose figures are estimates.
+``make drc-draws`` ran four further DRC draws on this layout (seeds 11 to
+14), and each passed. With the sign-off run's own draw they covered 227 of
+the die's 494 windows (the release record gives each draw).
+
+Not checked: the DRC deck's other 267 windows, and the macros' timing
+beyond their typical-only views, whose figures are estimates.
