@@ -192,6 +192,7 @@ module prach #(
         .clk                     (clk),
         .rst_n                   (rst_n),
         .rst                     (rst),
+        .scan_en                 (scan_en),
         .committed_repetitions   (committed_repetitions),
         .committed_shift         (committed_shift),
         .committed_roots         (committed_roots),
@@ -221,6 +222,7 @@ module prach #(
     prach_sequencer u_sequencer (
         .clk                     (clk),
         .rst                     (rst),
+        .scan_en                 (scan_en),
         .occasion_start          (occasion_start),
         .committed_repetitions   (committed_repetitions),
         .committed_shift         (committed_shift),
@@ -252,6 +254,7 @@ module prach #(
     prach_ingress u_ingress (
         .clk             (clk),
         .rst             (rst),
+        .scan_en         (scan_en),
         .s_axis_tdata    (s_axis_tdata),
         .s_axis_tvalid   (s_axis_tvalid),
         .s_axis_tready   (s_axis_tready),
@@ -275,6 +278,7 @@ module prach #(
     ) u_spatial (
         .clk             (clk_front),
         .rst             (rst),
+        .scan_en         (scan_en),
         .flush           (flush),
         .tone_valid      (tone_valid),
         .tone_data       (tone_data),
@@ -291,6 +295,7 @@ module prach #(
     prach_accumulator u_accumulator (
         .clk             (clk_front),
         .rst             (rst),
+        .scan_en         (scan_en),
         .flush           (flush),
         .cfg_shift       (cfg_shift),
         .cfg_repetitions (cfg_repetitions),
@@ -324,6 +329,7 @@ module prach #(
     prach_root_store u_root_store (
         .clk             (clk),
         .rst             (rst),
+        .scan_en         (scan_en),
         .corr_read       (root_read),
         .corr_address    (root_address),
         .corr_select     (root_select),
@@ -364,6 +370,7 @@ module prach #(
     prach_detector u_detector (
         .clk               (clk_back),
         .rst               (rst),
+        .scan_en           (scan_en),
         .cfg_windows       (cfg_windows),
         .cfg_window_length (cfg_window_length),
         .cfg_window_start  (cfg_window_start),
@@ -384,6 +391,7 @@ module prach #(
     prach_merge u_merge (
         .clk           (clk_back),
         .rst           (rst),
+        .scan_en       (scan_en),
         .cfg_threshold (cfg_threshold),
         .cfg_windows   (cfg_windows),
         .det_valid     (det_valid),
@@ -400,6 +408,7 @@ module prach #(
     prach_report u_report (
         .clk               (clk),
         .rst               (rst),
+        .scan_en           (scan_en),
         .report_valid      (report_valid),
         .report_data       (report_data),
         .occasion_end      (occasion_end),

@@ -7,6 +7,7 @@
 module prach_accumulator (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
     input  wire         flush,
     input  wire [2:0]   cfg_shift,
     input  wire [3:0]   cfg_repetitions,

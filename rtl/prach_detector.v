@@ -7,6 +7,7 @@
 module prach_detector (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
     input  wire [4:0]   cfg_windows,
     input  wire [8:0]   cfg_window_length,
     input  wire [127:0] cfg_window_start,

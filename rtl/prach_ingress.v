@@ -6,6 +6,7 @@
 module prach_ingress (
     input  wire          clk,
     input  wire          rst,
+    input  wire          scan_en,
     input  wire [63:0]   s_axis_tdata,
     input  wire          s_axis_tvalid,
     output wire          s_axis_tready,

@@ -7,6 +7,7 @@
 module prach_merge (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
     input  wire [31:0]  cfg_threshold,
     input  wire [4:0]   cfg_windows,
     input  wire         det_valid,

@@ -16,6 +16,7 @@ module prach_registers (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         rst,
+    input  wire         scan_en,
     output wire [3:0]   committed_repetitions,
     output wire [2:0]   committed_shift,
     output wire [2:0]   committed_roots,

@@ -6,6 +6,7 @@
 module prach_report (
     input  wire        clk,
     input  wire        rst,
+    input  wire        scan_en,
     input  wire        report_valid,
     input  wire [63:0] report_data,
     input  wire        occasion_end,

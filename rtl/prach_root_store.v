@@ -7,6 +7,7 @@
 module prach_root_store (
     input  wire        clk,
     input  wire        rst,
+    input  wire        scan_en,
     input  wire        corr_read,
     input  wire [7:0]  corr_address,
     input  wire [1:0]  corr_select,

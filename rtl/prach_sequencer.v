@@ -7,6 +7,7 @@
 module prach_sequencer (
     input  wire         clk,
     input  wire         rst,
+    input  wire         scan_en,
     input  wire         occasion_start,
     input  wire [3:0]   committed_repetitions,
     input  wire [2:0]   committed_shift,

@@ -9,6 +9,7 @@ module prach_spatial #(
 ) (
     input  wire          clk,
     input  wire          rst,
+    input  wire          scan_en,
     input  wire          flush,
     input  wire          tone_valid,
     input  wire [1023:0] tone_data,
