@@ -6,7 +6,8 @@ the requirements and the plan. Each row below is a case that failed on the
 plan as first written, with its fix and the test or run that covers it. A
 second review of the plan added R-14 to R-17. Runs are the testbench runs
 (``+test=NAME``) and the flow's stages. The area recovery of release 1.1 was
-reviewed in the same way before its design work, which added R-18 to R-20.
+reviewed in the same way before its design work, which added R-18 to R-20,
+and so were the clock gates of release 1.2, which added R-21.
 
 .. list-table::
    :header-rows: 1
@@ -196,6 +197,21 @@ reviewed in the same way before its design work, which added R-18 to R-20.
        inverter keeps the 150 ps limit, by a larger size of its driver or,
        where the family has none, a buffer.
      - run P4 (``weak_slew.txt`` in the placement reports)
+   * - R-21
+     - Clock gates at the register enables, each enabled by its load
+       condition ORed with the domain's reset. The crossing's held address,
+       data and type are kept through a reset on purpose (R-1). A root write
+       is taken on the ``clk`` side, ``hresetn`` asserts after the ``hclk``
+       edge that loaded them, and at the next ``hclk`` edge the open gate
+       loads whatever the idle master drives while ``clk`` is still reading
+       them, so a wrong word is written to a wrong root address. The same
+       holds for ``rst_n`` against the read data held on ``clk``, and for a
+       committed set held through an ``hclk`` reset.
+     - high
+     - The reset goes only into the gates of banks whose registers reset
+       synchronously. Banks held through a reset are gated by their load
+       condition alone, or keep their muxes.
+     - ``prach_registers`` unit bench (COVERAGE_PLACEHOLDER)
 
 The review also checked, by arithmetic from the plan and the kit's views, and
 found sound: the macro area (17,289 um2) inside a 390 x 130 um outline at 54%,
@@ -216,3 +232,14 @@ loop well inside 904 ps, an outline of about 381 x 127 um within the
 specification's 51,261 um2, and resets, flush, saturation and scan shift,
 where the change adds no state that outlives a reset. These are arithmetic
 from the plan, not measured results.
+
+The review of release 1.2 also found sound: scan shift with the test enable
+opening every gate, the first access and the first beat after a reset, the
+enable setup at a gate from the ports (517 ps from ``s_axis_tvalid``, 427 ps
+from ``occasion_start`` and 860 ps from the AHB inputs, before the gate's own
+setup and its subtree's insertion), clock-gating hold at FF, the power
+arithmetic (26.56 mW of standard cells in run R4, about 3.55 mW of it
+clock-pin power in the tone buffers and the report FIFO, and a goal of
+21.0 mW), no change to the drain, a net fall in cells with a slightly smaller
+outline at 54%, and the IR drop. These are arithmetic from the plan and the
+figures of run R4, not measured results of the change.
