@@ -65,11 +65,18 @@ module prach_accumulator (
     reg [9:0] entry_row;
     reg       entry_final;
 
-    always @(posedge clk) begin
-        if (row_start) begin
-            entry_row   <= {beam_tone, beam_row};
-            entry_final <= final_row;
-        end
+    wire clk_entry;
+
+    clock_gate u_gate_entry (
+        .clk         (clk),
+        .enable      (row_start),
+        .test_enable (scan_en),
+        .gated_clk   (clk_entry)
+    );
+
+    always @(posedge clk_entry) begin
+        entry_row   <= {beam_tone, beam_row};
+        entry_final <= final_row;
     end
 
     // delay line, as long as a store read
@@ -151,6 +158,24 @@ module prach_accumulator (
     wire [255:0] low_word;
     wire [255:0] high_word;
 
+    // ring clocks
+    wire clk_low_ring;
+    wire clk_high_ring;
+
+    clock_gate u_gate_low_ring (
+        .clk         (clk),
+        .enable      (capture_low | turn_low),
+        .test_enable (scan_en),
+        .gated_clk   (clk_low_ring)
+    );
+
+    clock_gate u_gate_high_ring (
+        .clk         (clk),
+        .enable      (capture_high | turn_high),
+        .test_enable (scan_en),
+        .gated_clk   (clk_high_ring)
+    );
+
     genvar position;
     generate
         for (position = 0; position < 8; position = position + 1) begin : ring
@@ -160,17 +185,17 @@ module prach_accumulator (
             wire [31:0] low_next  = (position == 7) ? lane_result : low_ring[NEXT];
             wire [31:0] high_next = (position == 7) ? lane_result : high_ring[NEXT];
 
-            always @(posedge clk) begin
+            always @(posedge clk_low_ring) begin
                 if (capture_low)
                     low_ring[position] <= store_read_data[32 * LANE + 31 -: 32];
-                else if (turn_low)
+                else
                     low_ring[position] <= low_next;
             end
 
-            always @(posedge clk) begin
+            always @(posedge clk_high_ring) begin
                 if (capture_high)
                     high_ring[position] <= store_read_data[32 * LANE + 31 -: 32];
-                else if (turn_high)
+                else
                     high_ring[position] <= high_next;
             end
 
@@ -183,11 +208,18 @@ module prach_accumulator (
     reg [9:0] exit_row;
     reg       exit_final;
 
-    always @(posedge clk) begin
-        if (exit_valid & exit_row_start) begin
-            exit_row   <= entry_row;
-            exit_final <= entry_final;
-        end
+    wire clk_exit;
+
+    clock_gate u_gate_exit (
+        .clk         (clk),
+        .enable      (exit_valid & exit_row_start),
+        .test_enable (scan_en),
+        .gated_clk   (clk_exit)
+    );
+
+    always @(posedge clk_exit) begin
+        exit_row   <= entry_row;
+        exit_final <= entry_final;
     end
 
     // Store port. Reads go first, and a write that meets one waits, the low

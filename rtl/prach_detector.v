@@ -143,7 +143,9 @@ module prach_detector (
                 in_window_2 <= in_window;
             end
 
-            // running peak
+            // The running peak keeps its enable mux instead of a clock gate,
+            // because the new-maximum compare settles too late in the cycle
+            // to reach a gate's enable with margin.
             reg [31:0] peak;
             reg [7:0]  peak_offset;
 
@@ -166,11 +168,18 @@ module prach_detector (
             reg [31:0] held_peak;
             reg [7:0]  held_offset;
 
-            always @(posedge clk) begin
-                if (valid_2 && end_2) begin
-                    held_peak   <= next_peak;
-                    held_offset <= next_offset;
-                end
+            wire clk_held;
+
+            clock_gate u_gate_held (
+                .clk         (clk),
+                .enable      (valid_2 && end_2),
+                .test_enable (scan_en),
+                .gated_clk   (clk_held)
+            );
+
+            always @(posedge clk_held) begin
+                held_peak   <= next_peak;
+                held_offset <= next_offset;
             end
 
             assign det_energy[32*w+31:32*w] = held_peak;
@@ -178,19 +187,32 @@ module prach_detector (
         end
     endgenerate
 
+    // frame result
     always @(posedge clk) begin
-        if (rst) begin
+        if (rst)
             det_valid <= 1'b0;
-            det_root  <= 2'd0;
-            det_beam  <= 6'd0;
-            det_last  <= 1'b0;
-        end else begin
+        else
             det_valid <= valid_2 && end_2;
-            if (valid_2 && end_2) begin
-                det_last <= tags_2[8];
-                det_root <= tags_2[7:6];
-                det_beam <= tags_2[5:0];
-            end
+    end
+
+    wire clk_frame_tags;
+
+    clock_gate u_gate_frame_tags (
+        .clk         (clk),
+        .enable      ((valid_2 && end_2) | rst),
+        .test_enable (scan_en),
+        .gated_clk   (clk_frame_tags)
+    );
+
+    always @(posedge clk_frame_tags) begin
+        if (rst) begin
+            det_root <= 2'd0;
+            det_beam <= 6'd0;
+            det_last <= 1'b0;
+        end else begin
+            det_last <= tags_2[8];
+            det_root <= tags_2[7:6];
+            det_beam <= tags_2[5:0];
         end
     end
 

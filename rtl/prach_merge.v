@@ -190,13 +190,22 @@ module prach_merge (
     // The detector holds a frame until the next one, at least 256 cycles. A
     // frame waits here at most about 20 cycles and its windows are used only
     // in its first two steps, so we take them from the detector directly.
-    always @(posedge clk) begin
+    wire clk_frame;
+
+    clock_gate u_gate_frame (
+        .clk         (clk),
+        .enable      ((!busy && pending) | rst),
+        .test_enable (scan_en),
+        .gated_clk   (clk_frame)
+    );
+
+    always @(posedge clk_frame) begin
         if (rst) begin
             frame_row <= 2'd0;
             frame_column <= 4'd0;
             frame_root <= 2'd0;
             frame_last <= 1'b0;
-        end else if (!busy && pending) begin
+        end else begin
             frame_row <= det_beam[5:4];
             frame_column <= det_beam[3:0];
             frame_root <= det_root;
@@ -204,7 +213,16 @@ module prach_merge (
         end
     end
 
-    always @(posedge clk) begin
+    wire clk_job;
+
+    clock_gate u_gate_job (
+        .clk         (clk),
+        .enable      ((busy && !job_active) | job_active | rst),
+        .test_enable (scan_en),
+        .gated_clk   (clk_job)
+    );
+
+    always @(posedge clk_job) begin
         if (rst) begin
             job_write <= 1'b0;
             job_row <= 2'd0;
@@ -219,7 +237,7 @@ module prach_merge (
             job_window <= 4'd0;
             job_slot <= 2'd0;
             job_word <= 3'd0;
-        end else if (job_active) begin
+        end else begin
             job_word <= job_word + 3'd1;
             job_slot <= job_slot + 2'd1;
             if (job_slot == 2'd3)
@@ -295,30 +313,61 @@ module prach_merge (
             operand_valid <= tag_read[2] & (tag_slot[2] == 2'd3);
     end
 
-    // A missing elevation neighbor enters the interpolation as 0.
-    always @(posedge clk) begin
-        if (tag_read[2]) begin
-            case (tag_slot[2])
-                2'd0: begin
-                    operand_lower <= gather_row_zero ? 32'd0 : read_half[31:0];
-                end
-                2'd1: begin
-                    operand_left <= read_half[31:0];
-                end
-                2'd2: begin
-                    operand_right <= read_half[31:0];
-                    operand_upper <= gather_row_three ? 32'd0 : det_energy[32 * tag_window[2] +: 32];
-                end
-                default: begin
-                    operand_center <= read_half[31:0];
-                    operand_lag <= read_half[39:32];
-                    operand_window <= tag_window[2];
-                    operand_row <= tag_row[2];
-                    operand_column <= tag_column[2];
-                    operand_root <= tag_root[2];
-                end
-            endcase
-        end
+    // Each slot's operands have a gated clock of their own. A missing
+    // elevation neighbor enters the interpolation as 0.
+    wire clk_lower;
+    wire clk_left;
+    wire clk_right_upper;
+    wire clk_center;
+
+    clock_gate u_gate_lower (
+        .clk         (clk),
+        .enable      (tag_read[2] & (tag_slot[2] == 2'd0)),
+        .test_enable (scan_en),
+        .gated_clk   (clk_lower)
+    );
+
+    clock_gate u_gate_left (
+        .clk         (clk),
+        .enable      (tag_read[2] & (tag_slot[2] == 2'd1)),
+        .test_enable (scan_en),
+        .gated_clk   (clk_left)
+    );
+
+    clock_gate u_gate_right_upper (
+        .clk         (clk),
+        .enable      (tag_read[2] & (tag_slot[2] == 2'd2)),
+        .test_enable (scan_en),
+        .gated_clk   (clk_right_upper)
+    );
+
+    clock_gate u_gate_center (
+        .clk         (clk),
+        .enable      (tag_read[2] & (tag_slot[2] == 2'd3)),
+        .test_enable (scan_en),
+        .gated_clk   (clk_center)
+    );
+
+    always @(posedge clk_lower) begin
+        operand_lower <= gather_row_zero ? 32'd0 : read_half[31:0];
+    end
+
+    always @(posedge clk_left) begin
+        operand_left <= read_half[31:0];
+    end
+
+    always @(posedge clk_right_upper) begin
+        operand_right <= read_half[31:0];
+        operand_upper <= gather_row_three ? 32'd0 : det_energy[32 * tag_window[2] +: 32];
+    end
+
+    always @(posedge clk_center) begin
+        operand_center <= read_half[31:0];
+        operand_lag <= read_half[39:32];
+        operand_window <= tag_window[2];
+        operand_row <= tag_row[2];
+        operand_column <= tag_column[2];
+        operand_root <= tag_root[2];
     end
 
     // Neighbor test. Each compare is split into its upper and lower half
@@ -355,15 +404,22 @@ module prach_merge (
             divide_phase <= {divide_phase[2:0], operand_valid};
     end
 
-    always @(posedge clk) begin
-        if (operand_valid) begin
-            window_tests <= {above_threshold, beats_left, holds_right, beats_lower, holds_upper};
-            window_energy <= operand_center;
-            window_lag <= operand_lag;
-            window_index <= operand_window;
-            window_beam <= {operand_row, operand_column};
-            window_root <= operand_root;
-        end
+    wire clk_window;
+
+    clock_gate u_gate_window (
+        .clk         (clk),
+        .enable      (operand_valid),
+        .test_enable (scan_en),
+        .gated_clk   (clk_window)
+    );
+
+    always @(posedge clk_window) begin
+        window_tests <= {above_threshold, beats_left, holds_right, beats_lower, holds_upper};
+        window_energy <= operand_center;
+        window_lag <= operand_lag;
+        window_index <= operand_window;
+        window_beam <= {operand_row, operand_column};
+        window_root <= operand_root;
     end
 
     // Interpolation. Both neighbors of an axis are in hand a cycle before
@@ -375,6 +431,7 @@ module prach_merge (
 
     prach_merge_divider u_azimuth (
         .clk     (clk),
+        .scan_en (scan_en),
         .prepare (divide_prepare),
         .load    (operand_valid),
         .step    (divide_step),
@@ -386,6 +443,7 @@ module prach_merge (
 
     prach_merge_divider u_elevation (
         .clk     (clk),
+        .scan_en (scan_en),
         .prepare (divide_prepare),
         .load    (operand_valid),
         .step    (divide_step),
@@ -407,10 +465,18 @@ module prach_merge (
             report_valid_q <= divide_phase[3] & window_detect;
     end
 
-    always @(posedge clk) begin
-        if (divide_phase[3])
-            report_data_q <= {elevation_offset, azimuth_offset, window_root, window_beam,
-                              window_index, window_lag, window_energy};
+    wire clk_report;
+
+    clock_gate u_gate_report (
+        .clk         (clk),
+        .enable      (divide_phase[3]),
+        .test_enable (scan_en),
+        .gated_clk   (clk_report)
+    );
+
+    always @(posedge clk_report) begin
+        report_data_q <= {elevation_offset, azimuth_offset, window_root, window_beam,
+                          window_index, window_lag, window_energy};
     end
 
     assign report_valid = report_valid_q;

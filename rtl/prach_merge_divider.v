@@ -1,6 +1,7 @@
 // Parabolic offset along one axis, from an iterative restoring division.
 module prach_merge_divider (
     input  wire        clk,
+    input  wire        scan_en,
     input  wire        prepare,
     input  wire        load,
     input  wire        step,
@@ -22,11 +23,18 @@ module prach_merge_divider (
     reg [31:0] numerator;
     reg        falling;
 
-    always @(posedge clk) begin
-        if (prepare) begin
-            numerator <= upper < lower ? lower - upper : upper - lower;
-            falling   <= upper < lower;
-        end
+    wire clk_numerator;
+
+    clock_gate u_gate_numerator (
+        .clk         (clk),
+        .enable      (prepare),
+        .test_enable (scan_en),
+        .gated_clk   (clk_numerator)
+    );
+
+    always @(posedge clk_numerator) begin
+        numerator <= upper < lower ? lower - upper : upper - lower;
+        falling   <= upper < lower;
     end
 
     wire [32:0] denominator = {center, 1'b0} - {1'b0, lower} - {1'b0, upper};
@@ -42,18 +50,38 @@ module prach_merge_divider (
     // first quotient bit is set exactly when they are equal, which is when
     // one neighbor equals the center. We take that bit from the two equality
     // tests and run only the four subtract steps, one window per four cycles.
-    always @(posedge clk) begin
+    wire clk_remainder;
+    wire clk_divisor;
+
+    clock_gate u_gate_remainder (
+        .clk         (clk),
+        .enable      (load | step),
+        .test_enable (scan_en),
+        .gated_clk   (clk_remainder)
+    );
+
+    clock_gate u_gate_divisor (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (scan_en),
+        .gated_clk   (clk_divisor)
+    );
+
+    always @(posedge clk_remainder) begin
         if (load) begin
             remainder <= {1'b0, numerator};
-            divisor <= denominator;
             quotient <= 3'd0;
-            sixteen <= lower_equal ^ upper_equal;
-            zero <= lower_equal & upper_equal;
-            negative <= falling;
-        end else if (step) begin
+        end else begin
             remainder <= fits ? trial[32:0] : shifted[32:0];
             quotient <= {quotient[1:0], fits};
         end
+    end
+
+    always @(posedge clk_divisor) begin
+        divisor <= denominator;
+        sixteen <= lower_equal ^ upper_equal;
+        zero <= lower_equal & upper_equal;
+        negative <= falling;
     end
 
     // last quotient bit straight into the offset

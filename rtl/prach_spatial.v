@@ -105,11 +105,18 @@ module prach_spatial #(
         end
     end
 
-    always @(posedge clk) begin
-        if (start_tone) begin
-            issue_tone       <= tone_index;
-            issue_repetition <= tone_repetition;
-        end
+    wire clk_issue;
+
+    clock_gate u_gate_issue (
+        .clk         (clk),
+        .enable      (start_tone),
+        .test_enable (scan_en),
+        .gated_clk   (clk_issue)
+    );
+
+    always @(posedge clk_issue) begin
+        issue_tone       <= tone_index;
+        issue_repetition <= tone_repetition;
     end
 
     assign tone_release = release_q;
@@ -389,18 +396,26 @@ module prach_spatial #(
     reg [1:0] group_row;
     reg [1:0] group_index;
 
-    always @(posedge clk) begin
-        if (group_last) begin
-            group_tone       <= issue_tone;
-            group_repetition <= issue_repetition;
-            group_row        <= issue_row;
-            group_index      <= issue_group;
-        end
+    wire clk_group;
+
+    clock_gate u_gate_group (
+        .clk         (clk),
+        .enable      (group_last),
+        .test_enable (scan_en),
+        .gated_clk   (clk_group)
+    );
+
+    always @(posedge clk_group) begin
+        group_tone       <= issue_tone;
+        group_repetition <= issue_repetition;
+        group_row        <= issue_row;
+        group_index      <= issue_group;
     end
 
     // holding register: the four sums of a group, shifted out one beam
     // every SPACING cycles, beam g first
-    reg [33:0]          hold [0:3];
+    reg [33:0]          hold [0:2];
+    reg [33:0]          hold_last;
     reg                 out_active;
     reg [SLOT_BITS-1:0] out_slot;
     reg [7:0]           out_tone;
@@ -427,22 +442,47 @@ module prach_spatial #(
             out_slot <= out_slot + {{(SLOT_BITS - 1){1'b0}}, 1'b1};
     end
 
-    always @(posedge clk) begin
-        for (j = 0; j < 4; j = j + 1) begin
-            if (hold_load)
-                hold[j] <= finished[j];
-            else if (out_shift && j < 3)
-                hold[j] <= hold[j + 1];
+    // With eight multipliers a beam leaves every cycle, so the shift gate
+    // never closes. The last sum and the beam tags only load, and the last
+    // sum stands apart from the array because its clock differs.
+    wire clk_hold_shift;
+    wire clk_hold_load;
+
+    clock_gate u_gate_hold_shift (
+        .clk         (clk),
+        .enable      (hold_load | out_shift),
+        .test_enable (scan_en),
+        .gated_clk   (clk_hold_shift)
+    );
+
+    clock_gate u_gate_hold_load (
+        .clk         (clk),
+        .enable      (hold_load),
+        .test_enable (scan_en),
+        .gated_clk   (clk_hold_load)
+    );
+
+    always @(posedge clk_hold_shift) begin
+        if (hold_load) begin
+            hold[0] <= finished[0];
+            hold[1] <= finished[1];
+            hold[2] <= finished[2];
+        end else begin
+            hold[0] <= hold[1];
+            hold[1] <= hold[2];
+            hold[2] <= hold_last;
         end
     end
 
-    always @(posedge clk) begin
-        if (hold_load) begin
-            out_tone       <= group_tone;
-            out_repetition <= group_repetition;
-            out_row        <= group_row;
-            out_group      <= group_index;
-        end
+    always @(posedge clk_hold_load) begin
+        hold_last <= finished[3];
+    end
+
+    always @(posedge clk_hold_load) begin
+        out_tone       <= group_tone;
+        out_repetition <= group_repetition;
+        out_row        <= group_row;
+        out_group      <= group_index;
     end
 
     // B = sat(rnd(A, 19)), the rounding already in the sum

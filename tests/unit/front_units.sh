@@ -19,12 +19,15 @@ bench() {
 
 cd "$root"
 bench ingress prach_ingress_tb tests/unit/prach_ingress_tb.sv rtl/prach_ingress.v
-bench spatial8 prach_spatial_tb -GSPATIAL_MACS=8 tests/unit/prach_spatial_tb.sv rtl/prach_ingress.v rtl/prach_spatial.v
-bench spatial4 prach_spatial_tb -GSPATIAL_MACS=4 tests/unit/prach_spatial_tb.sv rtl/prach_ingress.v rtl/prach_spatial.v
+bench spatial8 prach_spatial_tb -GSPATIAL_MACS=8 -Wno-SPECIFYIGN tests/unit/prach_spatial_tb.sv rtl/prach_ingress.v rtl/prach_spatial.v \
+    rtl/clock_gate.v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+bench spatial4 prach_spatial_tb -GSPATIAL_MACS=4 -Wno-SPECIFYIGN tests/unit/prach_spatial_tb.sv rtl/prach_ingress.v rtl/prach_spatial.v \
+    rtl/clock_gate.v $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 bench beam_store prach_beam_store_tb tests/unit/prach_beam_store_tb.sv rtl/prach_beam_store.v rtl/sram_256x256.v \
     tests/models/fakeram7_256x256.v
-bench accumulator prach_accumulator_tb tests/unit/prach_accumulator_tb.sv rtl/prach_accumulator.v \
-    rtl/prach_beam_store.v rtl/sram_256x256.v tests/models/fakeram7_256x256.v
+bench accumulator prach_accumulator_tb -Wno-SPECIFYIGN tests/unit/prach_accumulator_tb.sv rtl/prach_accumulator.v \
+    rtl/prach_beam_store.v rtl/sram_256x256.v tests/models/fakeram7_256x256.v rtl/clock_gate.v \
+    $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # each bench exits non-zero when a check fails
 passed=0

@@ -35,6 +35,7 @@ module prach_accumulator_tb;
     prach_accumulator u_accumulator (
         .clk              (clk),
         .rst              (rst),
+        .scan_en          (1'b0),
         .flush            (flush),
         .cfg_shift        (cfg_shift),
         .cfg_repetitions  (cfg_repetitions),

@@ -72,6 +72,7 @@ module prach_correlator_tb;
     prach_detector u_detector (
         .clk               (gated_clk),
         .rst               (rst),
+        .scan_en           (1'b0),
         .cfg_windows       (cfg_windows),
         .cfg_window_length (cfg_window_length),
         .cfg_window_start  (cfg_window_start),

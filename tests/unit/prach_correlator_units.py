@@ -16,12 +16,15 @@ IFFT = ['rtl/prach_correlator_ifft.v', 'rtl/prach_correlator_stage.v',
         'rtl/regfile_128x64.v', 'rtl/regfile_64x64.v',
         'tests/models/fakeregfile_128x64.v', 'tests/models/fakeregfile_64x64.v']
 
+GATE = ['rtl/clock_gate.v',
+        os.path.join(os.environ['FLOW_HOME'], 'platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v')]
+
 BENCHES = [
     ('ifft', 'prach_correlator_ifft_tb', IFFT, ['+frames=18']),
     ('correlator', 'prach_correlator_tb',
-     IFFT + ['rtl/prach_correlator.v', 'rtl/prach_detector.v'], ['+drains=4']),
+     IFFT + ['rtl/prach_correlator.v', 'rtl/prach_detector.v'] + GATE, ['+drains=4']),
     ('detector', 'prach_detector_tb',
-     ['rtl/prach_detector.v', 'rtl/prach_correlator_dot.v'], ['+groups=7']),
+     ['rtl/prach_detector.v', 'rtl/prach_correlator_dot.v'] + GATE, ['+groups=7']),
 ]
 
 
@@ -48,8 +51,10 @@ def main():
     for name, top, sources, arguments in BENCHES:
         log = build / (name + '.build.log')
         bench = 'tests/unit/{}.sv'.format(top)
-        built = run(['verilator', '--binary', '--timing', '-j', '2', '--top-module', top,
-                     '-Mdir', str(build / name), '-o', name, bench] + sources, log)
+        # The kit's cell model brings a timescale, which our sources leave at
+        # the default, and timing checks, which Verilator ignores.
+        built = run(['verilator', '--binary', '--timing', '-j', '2', '-Wno-TIMESCALEMOD', '-Wno-SPECIFYIGN',
+                     '--top-module', top, '-Mdir', str(build / name), '-o', name, bench] + sources, log)
         if built != 0:
             print(log.read_text())
             failed += 1

@@ -28,6 +28,7 @@ module prach_detector_tb;
     prach_detector dut (
         .clk               (clk),
         .rst               (rst),
+        .scan_en           (1'b0),
         .cfg_windows       (cfg_windows),
         .cfg_window_length (cfg_window_length),
         .cfg_window_start  (cfg_window_start),

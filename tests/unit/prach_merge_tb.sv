@@ -27,6 +27,7 @@ module prach_merge_tb;
     prach_merge u_dut (
         .clk           (clk),
         .rst           (rst),
+        .scan_en       (1'b0),
         .cfg_threshold (cfg_threshold),
         .cfg_windows   (cfg_windows),
         .det_valid     (det_valid),
