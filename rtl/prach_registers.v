@@ -70,6 +70,7 @@ module prach_registers (
     prach_registers_bus u_bus (
         .hclk               (hclk),
         .hresetn            (hresetn),
+        .scan_en            (scan_en),
         .ahb_hsel           (ahb_hsel),
         .ahb_haddr          (ahb_haddr),
         .ahb_htrans         (ahb_htrans),
@@ -104,6 +105,7 @@ module prach_registers (
         .clk                     (clk),
         .rst_n                   (rst_n),
         .rst                     (rst),
+        .scan_en                 (scan_en),
         .port_request            (port_request),
         .port_write              (port_write),
         .port_kind               (port_kind),

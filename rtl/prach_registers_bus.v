@@ -3,11 +3,13 @@
 // HREADYOUT, HRESP and HRDATA leave from flip-flops, answer the local
 // registers ourselves and pass roots, status, counters and COMMIT to the
 // compute side through a four-phase request and acknowledge. The request's
-// address, data, type and configuration are held, not reset, so a bus reset
-// never changes what the compute side is about to take.
+// address, data, type and configuration are held, not reset, and their clock
+// gate opens only to raise a request, so a bus reset never changes what the
+// compute side is about to take.
 module prach_registers_bus (
     input  wire         hclk,
     input  wire         hresetn,
+    input  wire         scan_en,
     input  wire         ahb_hsel,
     input  wire [11:0]  ahb_haddr,
     input  wire [1:0]   ahb_htrans,
@@ -156,38 +158,49 @@ module prach_registers_bus (
     reg       hresp_q;
 
     wire address_phase;
+    wire clk_address;
 
     assign address_phase = take & hreadyout_q;
 
     always @(posedge hclk) begin
-        if (!hresetn) begin
-            data_write    <= 1'b0;
-            data_kind     <= KIND_ROOT;
-            data_address  <= 10'd0;
+        if (!hresetn)
             write_pending <= 1'b0;
-        end else begin
+        else
             write_pending <= address_phase & ~refused & quick_write;
-            if (address_phase) begin
-                data_write   <= ahb_hwrite;
-                data_address <= ahb_haddr[11:2];
-                if (at_roots)
-                    data_kind <= KIND_ROOT;
-                else if (at_status)
-                    data_kind <= KIND_STATUS;
-                else
-                    data_kind <= KIND_COMMIT;
-            end
+    end
+
+    clock_gate u_gate_address (
+        .clk         (hclk),
+        .enable      (address_phase | ~hresetn),
+        .test_enable (scan_en),
+        .gated_clk   (clk_address)
+    );
+
+    always @(posedge clk_address) begin
+        if (!hresetn) begin
+            data_write   <= 1'b0;
+            data_kind    <= KIND_ROOT;
+            data_address <= 10'd0;
+        end else begin
+            data_write   <= ahb_hwrite;
+            data_address <= ahb_haddr[11:2];
+            if (at_roots)
+                data_kind <= KIND_ROOT;
+            else if (at_status)
+                data_kind <= KIND_STATUS;
+            else
+                data_kind <= KIND_COMMIT;
         end
     end
 
     // staging set
-    reg [3:0]   repetitions;
-    reg [2:0]   shift;
-    reg [2:0]   roots;
-    reg [4:0]   windows;
-    reg [8:0]   window_length;
-    reg [31:0]  threshold;
-    reg [127:0] window_start;
+    reg  [3:0]   repetitions;
+    reg  [2:0]   shift;
+    reg  [2:0]   roots;
+    reg  [4:0]   windows;
+    reg  [8:0]   window_length;
+    reg  [31:0]  threshold;
+    wire [127:0] window_start;
 
     // CONFIG and WINDOW_LENGTH are checked in a wait state, because the write
     // data arrives too late in the cycle to choose the first response cycle.
@@ -222,28 +235,94 @@ module prach_registers_bus (
         end
     end
 
-    always @(posedge hclk) begin
+    // staging set writes
+    wire config_write;
+    wire length_write;
+    wire threshold_write;
+    wire clk_config;
+    wire clk_length;
+    wire clk_threshold;
+
+    assign config_write    = (phase == PHASE_CHECK) & value_good & (data_address[3:0] == SLOT_CONFIG);
+    assign length_write    = (phase == PHASE_CHECK) & value_good & (data_address[3:0] == SLOT_LENGTH);
+    assign threshold_write = write_pending & (data_address[3:0] == SLOT_THRESHOLD);
+
+    clock_gate u_gate_config (
+        .clk         (hclk),
+        .enable      (config_write | ~hresetn),
+        .test_enable (scan_en),
+        .gated_clk   (clk_config)
+    );
+
+    always @(posedge clk_config) begin
         if (!hresetn) begin
-            repetitions   <= 4'd1;
-            shift         <= 3'd1;
-            roots         <= 3'd1;
-            windows       <= 5'd1;
-            window_length <= 9'd256;
-            threshold     <= 32'hFFFFFFFF;
-            window_start  <= 128'd0;
+            repetitions <= 4'd1;
+            shift       <= 3'd1;
+            roots       <= 3'd1;
+            windows     <= 5'd1;
         end else begin
-            threshold    <= threshold_next;
-            window_start <= window_start_next;
-            if ((phase == PHASE_CHECK) & value_good & (data_address[3:0] == SLOT_CONFIG)) begin
-                repetitions <= ahb_hwdata[3:0];
-                shift       <= ahb_hwdata[6:4];
-                roots       <= ahb_hwdata[10:8];
-                windows     <= ahb_hwdata[20:16];
-            end
-            if ((phase == PHASE_CHECK) & value_good & (data_address[3:0] == SLOT_LENGTH))
-                window_length <= ahb_hwdata[8:0];
+            repetitions <= ahb_hwdata[3:0];
+            shift       <= ahb_hwdata[6:4];
+            roots       <= ahb_hwdata[10:8];
+            windows     <= ahb_hwdata[20:16];
         end
     end
+
+    clock_gate u_gate_length (
+        .clk         (hclk),
+        .enable      (length_write | ~hresetn),
+        .test_enable (scan_en),
+        .gated_clk   (clk_length)
+    );
+
+    always @(posedge clk_length) begin
+        if (!hresetn)
+            window_length <= 9'd256;
+        else
+            window_length <= ahb_hwdata[8:0];
+    end
+
+    clock_gate u_gate_threshold (
+        .clk         (hclk),
+        .enable      (threshold_write | ~hresetn),
+        .test_enable (scan_en),
+        .gated_clk   (clk_threshold)
+    );
+
+    always @(posedge clk_threshold) begin
+        if (!hresetn)
+            threshold <= 32'hFFFFFFFF;
+        else
+            threshold <= ahb_hwdata;
+    end
+
+    // window starts, a gate per word
+    genvar w;
+    generate
+        for (w = 0; w < 4; w = w + 1) begin : g_window_start
+            reg  [31:0] word;
+            wire        word_write;
+            wire        clk_word;
+
+            assign word_write = write_pending & (data_address[3:0] == w + 4);
+
+            clock_gate u_gate_word (
+                .clk         (hclk),
+                .enable      (word_write | ~hresetn),
+                .test_enable (scan_en),
+                .gated_clk   (clk_word)
+            );
+
+            always @(posedge clk_word) begin
+                if (!hresetn)
+                    word <= 32'd0;
+                else
+                    word <= ahb_hwdata;
+            end
+
+            assign window_start[32 * w +: 32] = word;
+        end
+    endgenerate
 
     // register-port request. The synchronizers clear as soon as hresetn
     // falls, one edge before our own reset, so the held fields also wait
@@ -280,23 +359,40 @@ module prach_registers_bus (
     reg [8:0]   held_window_length_q;
     reg [31:0]  held_threshold_q;
     reg [127:0] held_window_start_q;
+    wire        clk_held;
+    wire        clk_held_config;
 
-    always @(posedge hclk) begin
-        if (raise) begin
-            held_write      <= data_write;
-            held_kind       <= data_kind;
-            held_address    <= data_address;
-            held_write_data <= ahb_hwdata;
-        end
-        if (raise & (data_kind == KIND_COMMIT)) begin
-            held_repetitions_q   <= repetitions;
-            held_shift_q         <= shift;
-            held_roots_q         <= roots;
-            held_windows_q       <= windows;
-            held_window_length_q <= window_length;
-            held_threshold_q     <= threshold;
-            held_window_start_q  <= window_start;
-        end
+    // These gates open on raise alone, never for hresetn: the compute side
+    // may still be reading the held fields while the bus side is in reset.
+    clock_gate u_gate_held (
+        .clk         (hclk),
+        .enable      (raise),
+        .test_enable (scan_en),
+        .gated_clk   (clk_held)
+    );
+
+    always @(posedge clk_held) begin
+        held_write      <= data_write;
+        held_kind       <= data_kind;
+        held_address    <= data_address;
+        held_write_data <= ahb_hwdata;
+    end
+
+    clock_gate u_gate_held_config (
+        .clk         (hclk),
+        .enable      (raise & (data_kind == KIND_COMMIT)),
+        .test_enable (scan_en),
+        .gated_clk   (clk_held_config)
+    );
+
+    always @(posedge clk_held_config) begin
+        held_repetitions_q   <= repetitions;
+        held_shift_q         <= shift;
+        held_roots_q         <= roots;
+        held_windows_q       <= windows;
+        held_window_length_q <= window_length;
+        held_threshold_q     <= threshold;
+        held_window_start_q  <= window_start;
     end
 
     // response
@@ -354,6 +450,9 @@ module prach_registers_bus (
     // read data
     reg [31:0] local_value;
     reg [31:0] hrdata_q;
+    wire       port_read;
+    wire       local_read;
+    wire       clk_read;
 
     always @(*) begin
         case (slot)
@@ -370,12 +469,22 @@ module prach_registers_bus (
         endcase
     end
 
-    always @(posedge hclk) begin
+    assign port_read  = answered & ~data_write;
+    assign local_read = address_phase & ~ahb_hwrite & at_local;
+
+    clock_gate u_gate_read (
+        .clk         (hclk),
+        .enable      (port_read | local_read | ~hresetn),
+        .test_enable (scan_en),
+        .gated_clk   (clk_read)
+    );
+
+    always @(posedge clk_read) begin
         if (!hresetn)
             hrdata_q <= 32'd0;
-        else if (answered & ~data_write)
+        else if (port_read)
             hrdata_q <= port_read_data;
-        else if (address_phase & ~ahb_hwrite & at_local)
+        else
             hrdata_q <= local_value;
     end
 

@@ -2,11 +2,13 @@
 // once both reset flags are clear, carry it out (a root access through the
 // root store, a status read, a counter clear or a commit) and answer with held
 // read data and the acknowledge. The committed set and the event counters
-// live here, and reset with the compute domain.
+// live here and reset with the compute domain, while the held read data keeps
+// its value through that reset.
 module prach_registers_compute (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         rst,
+    input  wire         scan_en,
 
     input  wire         port_request,
     input  wire         port_write,
@@ -189,6 +191,7 @@ module prach_registers_compute (
             prach_registers_counter u_counter (
                 .clk       (clk),
                 .rst       (rst),
+                .scan_en   (scan_en),
                 .increment (events[i]),
                 .clear     (clear[i]),
                 .count     (count[i])
@@ -199,6 +202,8 @@ module prach_registers_compute (
     // held read data
     reg [31:0] status_value;
     reg [31:0] read_data_q;
+    wire       root_answered;
+    wire       clk_read_data;
 
     always @(*) begin
         case (port_slot)
@@ -214,10 +219,21 @@ module prach_registers_compute (
         endcase
     end
 
-    always @(posedge clk) begin
+    assign root_answered = (step == STEP_ROOT) & root_done;
+
+    // No reset term here: the bus side may take the read data after a
+    // compute reset has begun.
+    clock_gate u_gate_read_data (
+        .clk         (clk),
+        .enable      (take_status | root_answered),
+        .test_enable (scan_en),
+        .gated_clk   (clk_read_data)
+    );
+
+    always @(posedge clk_read_data) begin
         if (take_status)
             read_data_q <= status_value;
-        else if ((step == STEP_ROOT) & root_done)
+        else
             read_data_q <= root_read_data;
     end
 
@@ -231,8 +247,16 @@ module prach_registers_compute (
     reg [8:0]   window_length_q;
     reg [31:0]  threshold_q;
     reg [127:0] window_start_q;
+    wire        clk_committed;
 
-    always @(posedge clk) begin
+    clock_gate u_gate_committed (
+        .clk         (clk),
+        .enable      (take_commit | rst),
+        .test_enable (scan_en),
+        .gated_clk   (clk_committed)
+    );
+
+    always @(posedge clk_committed) begin
         if (rst) begin
             repetitions_q   <= 4'd1;
             shift_q         <= 3'd1;
@@ -241,7 +265,7 @@ module prach_registers_compute (
             window_length_q <= 9'd256;
             threshold_q     <= 32'hFFFFFFFF;
             window_start_q  <= 128'd0;
-        end else if (take_commit) begin
+        end else begin
             repetitions_q   <= held_repetitions;
             shift_q         <= held_shift;
             roots_q         <= held_roots;

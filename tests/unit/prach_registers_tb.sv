@@ -131,6 +131,7 @@ module prach_registers_tb;
         .clk                     (clk),
         .rst_n                   (rst_n),
         .rst                     (rst),
+        .scan_en                 (1'b0),
         .committed_repetitions   (committed_repetitions),
         .committed_shift         (committed_shift),
         .committed_roots         (committed_roots),
