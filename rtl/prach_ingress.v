@@ -73,29 +73,14 @@ module prach_ingress (
 
     always @(posedge clk) begin
         if (rst | flush) begin
-            fill_count       <= 5'd0;
-            tone_count       <= 8'd0;
-            repetition_count <= 4'd0;
-            done             <= 1'b0;
-            started          <= 1'b0;
-            hold_full        <= 1'b0;
+            fill_count <= 5'd0;
+            started    <= 1'b0;
+            hold_full  <= 1'b0;
         end else begin
             if (copy)
                 fill_count <= 5'd0;
             else if (write_beat)
                 fill_count <= fill_count + 5'd1;
-
-            if (tone_complete) begin
-                if (last_tone) begin
-                    tone_count <= 8'd0;
-                    if (last_repetition)
-                        done <= 1'b1;
-                    else
-                        repetition_count <= repetition_count + 4'd1;
-                end else begin
-                    tone_count <= tone_count + 8'd1;
-                end
-            end
 
             if (write_beat)
                 started <= 1'b1;
@@ -104,6 +89,32 @@ module prach_ingress (
                 hold_full <= 1'b1;
             else if (tone_release)
                 hold_full <= 1'b0;
+        end
+    end
+
+    // tone and repetition counters
+    wire clk_tone;
+
+    clock_gate u_gate_tone (
+        .clk         (clk),
+        .enable      (tone_complete | rst | flush),
+        .test_enable (scan_en),
+        .gated_clk   (clk_tone)
+    );
+
+    always @(posedge clk_tone) begin
+        if (rst | flush) begin
+            tone_count       <= 8'd0;
+            repetition_count <= 4'd0;
+            done             <= 1'b0;
+        end else if (last_tone) begin
+            tone_count <= 8'd0;
+            if (last_repetition)
+                done <= 1'b1;
+            else
+                repetition_count <= repetition_count + 4'd1;
+        end else begin
+            tone_count <= tone_count + 8'd1;
         end
     end
 
@@ -122,36 +133,57 @@ module prach_ingress (
     end
 
     // fill buffer, written one beat at a time, and hold buffer
-    reg [1023:0] fill_data;
-    reg [7:0]    fill_tone;
-    reg [3:0]    fill_repetition;
-    reg [1023:0] hold_data;
-    reg [7:0]    hold_tone;
-    reg [3:0]    hold_repetition;
+    wire [1023:0] fill_data;
+    reg  [7:0]    fill_tone;
+    reg  [3:0]    fill_repetition;
+    reg  [1023:0] hold_data;
+    reg  [7:0]    hold_tone;
+    reg  [3:0]    hold_repetition;
+
+    // fill slots, one gate per beat position
+    wire [15:0] clk_slot;
 
     genvar j;
     generate
         for (j = 0; j < 16; j = j + 1) begin : slot
-            always @(posedge clk) begin
-                if (write_beat & (fill_count[3:0] == j))
-                    fill_data[64 * j + 63 -: 64] <= port_data;
+            reg [63:0] data;
+
+            clock_gate u_gate_slot (
+                .clk         (clk),
+                .enable      (write_beat & (fill_count[3:0] == j)),
+                .test_enable (scan_en),
+                .gated_clk   (clk_slot[j])
+            );
+
+            always @(posedge clk_slot[j]) begin
+                data <= port_data;
             end
+
+            assign fill_data[64 * j + 63 -: 64] = data;
         end
     endgenerate
 
-    always @(posedge clk) begin
-        if (tone_complete) begin
-            fill_tone       <= tone_count;
-            fill_repetition <= repetition_count;
-        end
+    // The last slot's enable is tone_complete, so the tone number shares
+    // its gate.
+    always @(posedge clk_slot[15]) begin
+        fill_tone       <= tone_count;
+        fill_repetition <= repetition_count;
     end
 
-    always @(posedge clk) begin
-        if (copy) begin
-            hold_data       <= fill_data;
-            hold_tone       <= fill_tone;
-            hold_repetition <= fill_repetition;
-        end
+    // hold buffer
+    wire clk_copy;
+
+    clock_gate u_gate_copy (
+        .clk         (clk),
+        .enable      (copy),
+        .test_enable (scan_en),
+        .gated_clk   (clk_copy)
+    );
+
+    always @(posedge clk_copy) begin
+        hold_data       <= fill_data;
+        hold_tone       <= fill_tone;
+        hold_repetition <= fill_repetition;
     end
 
     assign tone_valid      = hold_full;

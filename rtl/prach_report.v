@@ -23,13 +23,13 @@ module prach_report (
     reg [63:0] hold_data;
 
     // output register and ring
-    reg        out_valid;
-    reg        out_last;
-    reg [63:0] out_data;
-    reg [64:0] ring [0:14];
-    reg [3:0]  ring_read;
-    reg [3:0]  ring_write;
-    reg [3:0]  ring_count;
+    reg          out_valid;
+    reg          out_last;
+    reg  [63:0]  out_data;
+    wire [974:0] ring;
+    reg  [3:0]   ring_read;
+    reg  [3:0]   ring_write;
+    reg  [3:0]   ring_count;
 
     // Full means 16 words at the start of the cycle. A word that leaves in
     // the same cycle does not make room, which keeps the ready input off the
@@ -58,7 +58,7 @@ module prach_report (
         ring_head = 65'd0;
         for (index = 0; index < 15; index = index + 1)
             if (ring_read == index[3:0])
-                ring_head = ring[index];
+                ring_head = ring[65 * index +: 65];
     end
 
     wire [64:0] out_next = ring_empty ? {hold_last, hold_data} : ring_head;
@@ -72,7 +72,6 @@ module prach_report (
             hold_last <= 1'b0;
             out_valid <= 1'b0;
             out_last <= 1'b0;
-            out_data <= 64'd0;
             ring_read <= 4'd0;
             ring_write <= 4'd0;
             ring_count <= 4'd0;
@@ -92,7 +91,6 @@ module prach_report (
             if (out_load) begin
                 out_valid <= 1'b1;
                 out_last <= out_next[64];
-                out_data <= out_next[63:0];
             end else if (pop) begin
                 out_valid <= 1'b0;
                 out_last <= 1'b0;
@@ -110,16 +108,62 @@ module prach_report (
         end
     end
 
+    // The output word's gate takes m_axis_tready through pop, late in the
+    // cycle. It reaches the enable through three cells, so the gate still
+    // meets setup with room for its insertion delay.
+    wire clk_out;
+
+    clock_gate u_gate_out (
+        .clk         (clk),
+        .enable      (out_load | rst),
+        .test_enable (scan_en),
+        .gated_clk   (clk_out)
+    );
+
+    always @(posedge clk_out) begin
+        if (rst)
+            out_data <= 64'd0;
+        else
+            out_data <= out_next[63:0];
+    end
+
+    // holding word
+    wire clk_hold;
+
+    clock_gate u_gate_hold (
+        .clk         (clk),
+        .enable      (report_valid & ~drop_new),
+        .test_enable (scan_en),
+        .gated_clk   (clk_hold)
+    );
+
+    always @(posedge clk_hold) begin
+        hold_data <= report_data;
+    end
+
     // A pushed word is written into the ring even when it goes straight to
     // the output register. The ring is empty then, so the slot is free and
     // the ready input stays off the ring's write enables.
-    always @(posedge clk) begin
-        if (report_valid & ~drop_new)
-            hold_data <= report_data;
+    genvar k;
+    generate
+        for (k = 0; k < 15; k = k + 1) begin : slot
+            reg [64:0] word;
+            wire       clk_slot;
 
-        if (push)
-            ring[ring_write] <= {hold_last, hold_data};
-    end
+            clock_gate u_gate_slot (
+                .clk         (clk),
+                .enable      (push & (ring_write == k)),
+                .test_enable (scan_en),
+                .gated_clk   (clk_slot)
+            );
+
+            always @(posedge clk_slot) begin
+                word <= {hold_last, hold_data};
+            end
+
+            assign ring[65 * k + 64 -: 65] = word;
+        end
+    endgenerate
 
     // Drop pulse, from a detection, a held word and a full FIFO one cycle
     // earlier. The detection goes into a register without reset, so that it

@@ -86,9 +86,22 @@ module prach_root_store (
             macro_address <= tone;
         else
             macro_address <= corr_address;
+    end
 
-        if (port_last_step)
-            macro_write_data <= merged;
+    // The register-port gate opens on its step alone. These registers have
+    // no reset, and a compute reset during a root access must not reload the
+    // merged word or read_data from whatever the port drives then.
+    wire clk_port;
+
+    clock_gate u_gate_port (
+        .clk         (clk),
+        .enable      (port_last_step),
+        .test_enable (scan_en),
+        .gated_clk   (clk_port)
+    );
+
+    always @(posedge clk_port) begin
+        macro_write_data <= merged;
     end
 
     sram_256x128 u_macro (
@@ -128,20 +141,36 @@ module prach_root_store (
     end
 
     // word register, used by both ports
-    always @(posedge clk) begin
-        if (corr_valid_2 | port_word_step)
-            word <= macro_read_data;
+    wire clk_word;
+
+    clock_gate u_gate_word (
+        .clk         (clk),
+        .enable      (corr_valid_2 | port_word_step),
+        .test_enable (scan_en),
+        .gated_clk   (clk_word)
+    );
+
+    always @(posedge clk_word) begin
+        word <= macro_read_data;
     end
 
-    always @(posedge clk) begin
-        if (corr_valid_3) begin
-            case (corr_select_3)
-                2'd0:    corr_root <= word[31:0];
-                2'd1:    corr_root <= word[63:32];
-                2'd2:    corr_root <= word[95:64];
-                default: corr_root <= word[127:96];
-            endcase
-        end
+    // correlator root
+    wire clk_root;
+
+    clock_gate u_gate_root (
+        .clk         (clk),
+        .enable      (corr_valid_3),
+        .test_enable (scan_en),
+        .gated_clk   (clk_root)
+    );
+
+    always @(posedge clk_root) begin
+        case (corr_select_3)
+            2'd0:    corr_root <= word[31:0];
+            2'd1:    corr_root <= word[63:32];
+            2'd2:    corr_root <= word[95:64];
+            default: corr_root <= word[127:96];
+        endcase
     end
 
     // register-port answer
@@ -155,15 +184,13 @@ module prach_root_store (
             done_q <= port_last_step;
     end
 
-    always @(posedge clk) begin
-        if (port_last_step) begin
-            case (select)
-                2'd0:    port_root <= word[31:0];
-                2'd1:    port_root <= word[63:32];
-                2'd2:    port_root <= word[95:64];
-                default: port_root <= word[127:96];
-            endcase
-        end
+    always @(posedge clk_port) begin
+        case (select)
+            2'd0:    port_root <= word[31:0];
+            2'd1:    port_root <= word[63:32];
+            2'd2:    port_root <= word[95:64];
+            default: port_root <= word[127:96];
+        endcase
     end
 
     assign corr_read_data = corr_root;

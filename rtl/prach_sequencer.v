@@ -127,7 +127,16 @@ module prach_sequencer (
     reg [31:0]  threshold_q;
     reg [127:0] window_start_q;
 
-    always @(posedge clk) begin
+    wire clk_snapshot;
+
+    clock_gate u_gate_snapshot (
+        .clk         (clk),
+        .enable      (new_occasion | rst),
+        .test_enable (scan_en),
+        .gated_clk   (clk_snapshot)
+    );
+
+    always @(posedge clk_snapshot) begin
         if (rst) begin
             repetitions_q   <= 4'd1;
             shift_q         <= 3'd1;
@@ -136,7 +145,7 @@ module prach_sequencer (
             window_length_q <= 9'd256;
             threshold_q     <= 32'hFFFFFFFF;
             window_start_q  <= 128'd0;
-        end else if (new_occasion) begin
+        end else begin
             repetitions_q   <= committed_repetitions;
             shift_q         <= committed_shift;
             roots_q         <= committed_roots;
