@@ -32,6 +32,7 @@ module prach_ingress_tb;
     prach_ingress u_ingress (
         .clk             (clk),
         .rst             (rst),
+        .scan_en         (1'b0),
         .s_axis_tdata    (s_axis_tdata),
         .s_axis_tvalid   (s_axis_tvalid),
         .s_axis_tready   (s_axis_tready),

@@ -165,6 +165,7 @@ module prach_registers_tb;
     prach_root_store u_root_store (
         .clk            (clk),
         .rst            (rst),
+        .scan_en        (1'b0),
         .corr_read      (corr_read),
         .corr_address   (corr_address),
         .corr_select    (2'd0),

@@ -21,6 +21,7 @@ module prach_report_tb;
     prach_report u_dut (
         .clk               (clk),
         .rst               (rst),
+        .scan_en           (1'b0),
         .report_valid      (report_valid),
         .report_data       (report_data),
         .occasion_end      (occasion_end),

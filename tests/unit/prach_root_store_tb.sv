@@ -26,6 +26,7 @@ module prach_root_store_tb;
     prach_root_store u_root_store (
         .clk            (clk),
         .rst            (rst),
+        .scan_en        (1'b0),
         .corr_read      (corr_read),
         .corr_address   (corr_address),
         .corr_select    (corr_select),
@@ -189,6 +190,20 @@ module prach_root_store_tb;
             errors++;
         end
         done_before = done && !rst;
+    end
+
+    // read_data moves only on the port's last step, so a reset never changes it
+    logic [31:0] read_data_before = 'x;
+    bit          last_step_before = 1'b0;
+
+    always @(posedge clk) begin
+        if (read_data !== read_data_before && !last_step_before) begin
+            $error("t=%0t read_data changed from %h to %h outside a register-port access", $time,
+                   read_data_before, read_data);
+            errors++;
+        end
+        read_data_before = read_data;
+        last_step_before = u_root_store.port_last_step;
     end
 
     task automatic step();

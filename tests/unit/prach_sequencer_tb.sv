@@ -38,6 +38,7 @@ module prach_sequencer_tb;
     prach_sequencer u_sequencer (
         .clk                     (clk),
         .rst                     (rst),
+        .scan_en                 (1'b0),
         .occasion_start          (occasion_start),
         .committed_repetitions   (committed[183:180]),
         .committed_shift         (committed[179:177]),

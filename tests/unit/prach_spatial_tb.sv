@@ -41,6 +41,7 @@ module prach_spatial_tb;
     prach_ingress u_ingress (
         .clk             (clk),
         .rst             (rst),
+        .scan_en         (1'b0),
         .s_axis_tdata    (s_axis_tdata),
         .s_axis_tvalid   (s_axis_tvalid),
         .s_axis_tready   (s_axis_tready),
@@ -64,6 +65,7 @@ module prach_spatial_tb;
     ) u_spatial (
         .clk             (clk),
         .rst             (rst),
+        .scan_en         (1'b0),
         .flush           (flush),
         .tone_valid      (tone_valid),
         .tone_data       (tone_data),
