@@ -40,7 +40,7 @@ bench() {
 PYTHONDONTWRITEBYTECODE=1 python3 tests/unit/merge_vectors.py --seed 1 "$build/merge_vectors" > "$build/merge_vectors.log" 2>&1
 bench merge prach_merge_tb "tests/unit/prach_merge_tb.sv rtl/prach_merge.v rtl/prach_merge_divider.v rtl/sram_256x128.v tests/models/fakeram_256x128.v" "+vectors=$build/merge_vectors"
 bench report prach_report_tb "tests/unit/prach_report_tb.sv rtl/prach_report.v" ""
-registers_files="tests/unit/prach_registers_tb.sv rtl/prach_registers.v rtl/prach_registers_bus.v rtl/prach_registers_compute.v rtl/prach_registers_counter.v rtl/sync_bit.v rtl/reset_sync.v rtl/prach_root_store.v rtl/sram_256x128.v tests/models/fakeram_256x128.v"
+registers_files="tests/unit/prach_registers_tb.sv rtl/prach_registers.v rtl/prach_registers_bus.v rtl/prach_registers_compute.v rtl/prach_registers_counter.v rtl/sync_bit.v rtl/reset_sync.v rtl/prach_root_store.v rtl/sram_256x128.v tests/models/fakeram_256x128.v rtl/clock_gate.v ${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 bench registers prach_registers_tb "$registers_files" "+verilator+seed+1 +clk_ps=904 +hclk_ps=2000"
 bench root_store prach_root_store_tb "tests/unit/prach_root_store_tb.sv rtl/prach_root_store.v rtl/sram_256x128.v tests/models/fakeram_256x128.v" ""
 bench sequencer prach_sequencer_tb "tests/unit/prach_sequencer_tb.sv rtl/prach_sequencer.v" ""

@@ -131,6 +131,7 @@ module prach_registers_tb;
         .clk                     (clk),
         .rst_n                   (rst_n),
         .rst                     (rst),
+        .scan_en                 (1'b0),
         .committed_repetitions   (committed_repetitions),
         .committed_shift         (committed_shift),
         .committed_roots         (committed_roots),
@@ -165,6 +166,7 @@ module prach_registers_tb;
     prach_root_store u_root_store (
         .clk            (clk),
         .rst            (rst),
+        .scan_en        (1'b0),
         .corr_read      (corr_read),
         .corr_address   (corr_address),
         .corr_select    (2'd0),
@@ -476,6 +478,20 @@ module prach_registers_tb;
     int  idle_left = 0;
     bit  cancel_on_error = 1'b0;
 
+    // An idle master that drives a known other address and data, so that a
+    // register loading from the bus while it should hold shows in the roots.
+    bit        idle_fixed = 1'b0;
+    bit [11:0] idle_address = 12'd0;
+    bit [31:0] idle_data = 32'd0;
+
+    function automatic void drive_idle();
+        ahb_hsel   = 1'b1;
+        ahb_haddr  = idle_address;
+        ahb_htrans = 2'd0;
+        ahb_hwrite = 1'b1;
+        ahb_hsize  = 3'd2;
+    endfunction
+
     // wait-state statistics
     string wait_names [0:5] = '{"root read", "root write", "commit", "root read in drain", "root write in drain", "unused"};
     int wait_min [0:5];
@@ -768,6 +784,8 @@ module prach_registers_tb;
             ahb_htrans = address_xfer.trans;
             ahb_hwrite = address_xfer.write;
             ahb_hsize  = address_xfer.size;
+        end else if (idle_fixed) begin
+            drive_idle();
         end else begin
             ahb_hsel   = $urandom_range(1, 0);
             ahb_haddr  = $urandom;
@@ -778,7 +796,7 @@ module prach_registers_tb;
         if (data_xfer != null && data_xfer.write)
             ahb_hwdata = data_xfer.data;
         else
-            ahb_hwdata = $urandom;
+            ahb_hwdata = idle_fixed ? idle_data : $urandom;
         data_at_other = data_xfer != null && data_xfer.to_other;
         other_ready   = !data_at_other || $urandom_range(2, 0) != 0;
     end
@@ -1316,6 +1334,220 @@ module prach_registers_tb;
         wait_ready();
     endtask
 
+    // Held fields against a reset of the other side. The bus side holds the
+    // request's address, data and type until the acknowledge, and the compute
+    // side holds the read data until the request falls. We reset one domain
+    // alone one edge after the request is taken or the acknowledge rises,
+    // with the master idle on another root and other data, and then read
+    // every root back. A register that loads while it should hold shows as a
+    // wrong word or a word at the wrong address.
+    localparam CUT_WRITE = 0;
+    localparam CUT_READ  = 1;
+    localparam CUT_STATE = 2;
+
+    localparam [9:0] CUT_STATE_VALUE = {2'd2, 4'd6, 2'd0, 2'd1};
+
+    bit [31:0] root_expected [0:138][0:3];
+    bit        request_taken = 1'b0;
+    int        taken_total = 0;
+    int        cut_count = 0;
+
+    // sampled on the edge, so the flag rises on the edge that takes a request
+    always @(posedge clk)
+        request_taken <= u_registers.u_compute.accept & ~rst;
+
+    always @(posedge request_taken)
+        taken_total++;
+
+    function automatic bit [11:0] root_address(int k, int r);
+        return {k[7:0], r[1:0], 2'b00};
+    endfunction
+
+    task automatic seed_roots();
+        for (int k = 0; k < 139; k++) begin
+            for (int r = 0; r < 4; r++) begin
+                root_expected[k][r] = {8'h5A, k[7:0], 14'd0, r[1:0]};
+                post(make(root_address(k, r), 1'b1, root_expected[k][r]));
+            end
+        end
+        finish_all();
+    endtask
+
+    task automatic check_roots(string name);
+        Xfer reads [$];
+        int  wrong = 0;
+        for (int k = 0; k < 139; k++) begin
+            for (int r = 0; r < 4; r++) begin
+                Xfer x = make(root_address(k, r), 1'b0, 32'd0);
+                post(x);
+                reads.push_back(x);
+            end
+        end
+        finish_all();
+        for (int i = 0; i < reads.size(); i++) begin
+            int k = i / 4;
+            int r = i % 4;
+            if (reads[i].error || reads[i].aborted || reads[i].read_data !== root_expected[k][r]) begin
+                wrong++;
+                if (wrong <= 4)
+                    fail($sformatf("FAIL %s: ROOT[%0d][%0d] reads %h (resp %b), expected %h",
+                                   name, k, r, reads[i].read_data, reads[i].error, root_expected[k][r]));
+            end
+        end
+        if (wrong > 4)
+            fail($sformatf("FAIL %s: %0d roots differ from the expected store", name, wrong));
+    endtask
+
+    // wait for the edge that takes the request or raises the acknowledge
+    task automatic wait_edge(bit bus, bit at_acknowledge, string name, output bit found);
+        int guard = 0;
+        found = 1'b0;
+        while (!found && guard < 2000) begin
+            guard++;
+            if (bus && !at_acknowledge) begin
+                @(posedge hclk);
+                #1;
+                found = u_registers.u_bus.request_q;
+            end else begin
+                @(posedge clk);
+                #1;
+                found = at_acknowledge ? u_registers.u_compute.acknowledge_q : request_taken;
+            end
+        end
+        if (!found)
+            fail($sformatf("FAIL %s: the %s never came", name, at_acknowledge ? "acknowledge" : "request taken"));
+    endtask
+
+    task automatic cut_by_reset(bit bus, bit at_acknowledge, int kind);
+        int        k = 10 + 11 * cut_count;
+        int        r = cut_count % 4;
+        bit [31:0] data = {8'hC3, cut_count[7:0], k[7:0], 6'd0, r[1:0]};
+        bit [31:0] word;
+        bit [31:0] expected;
+        bit        error;
+        bit        found;
+        bit        taken;
+        int        taken_before;
+        string     name;
+        string     outcome = "";
+        string     reset_name = "rst_n";
+        string     edge_name = "request";
+        string     access_name = "STATE read";
+        string     response_name = "OKAY";
+        Xfer       x;
+
+        if (bus)
+            reset_name = "hresetn";
+        if (at_acknowledge)
+            edge_name = "acknowledge";
+        if (kind == CUT_WRITE)
+            access_name = "root write";
+        else if (kind == CUT_READ)
+            access_name = "root read";
+        name = $sformatf("%s one edge after the %s, %s", reset_name, edge_name, access_name);
+        idle_address = root_address((k + 64) % 139, (r + 1) % 4);
+        idle_data    = {8'h3C, cut_count[7:0], 16'hFFFF};
+        idle_fixed   = 1'b1;
+        taken_before = taken_total;
+
+        x = make((kind == CUT_STATE) ? 12'hD00 : root_address(k, r), kind == CUT_WRITE, data);
+        post(x);
+        wait_edge(bus, at_acknowledge, name, found);
+
+        // The master goes idle as the bus reset asserts. We assert late in
+        // the cycle, after the master's own drive, so the next hclk edge
+        // already sees the idle address and data.
+        if (found && bus) begin
+            if (at_acknowledge)
+                @(posedge hclk);
+            #(hclk_period * 3 / 5 - 1);
+            hresetn = 1'b0;
+            drive_idle();
+            ahb_hwdata = idle_data;
+            bus_resets++;
+            repeat (2)
+                @(posedge hclk);
+            #(hclk_period / 4);
+            hresetn = 1'b1;
+        end else if (found) begin
+            #(clk_period / 4 - 1);
+            rst_n = 1'b0;
+            compute_resets++;
+            #(12 * clk_period);
+            rst_n = 1'b1;
+            @(negedge rst);
+        end
+        wait_for(x);
+        hclk_cycles(10);
+        idle_fixed = 1'b0;
+        wait_ready();
+        taken = taken_total != taken_before;
+
+        // A status read is acknowledged on the edge that takes it, so only
+        // a root access is still waiting when the compute reset arrives.
+        if (!bus && !at_acknowledge && kind != CUT_STATE && !x.error)
+            fail($sformatf("FAIL %s: the waiting access ended OKAY, expected ERROR", name));
+        if (at_acknowledge && !taken)
+            fail($sformatf("FAIL %s: acknowledge without a request taken", name));
+        if (!x.aborted && !x.error && kind != CUT_WRITE) begin
+            expected = (kind == CUT_STATE) ? {22'd0, CUT_STATE_VALUE} : root_expected[k][r];
+            if (x.read_data !== expected)
+                fail($sformatf("FAIL %s: read answered OKAY with %h, expected %h", name, x.read_data, expected));
+        end
+
+        // The addressed word. An access that the compute side took before a
+        // bus reset completes, one that it did not take does nothing, and a
+        // write cut by a compute reset before its acknowledge may or may not
+        // have reached the macro.
+        if (kind == CUT_WRITE) begin
+            read_word(root_address(k, r), word, error);
+            outcome = (word === data) ? ", new word" : ", old word";
+            if (error) begin
+                fail($sformatf("FAIL %s: read-back of ROOT[%0d][%0d] got ERROR", name, k, r));
+            end else if (!bus && !at_acknowledge) begin
+                if (word !== data && word !== root_expected[k][r])
+                    fail($sformatf("FAIL %s: ROOT[%0d][%0d] reads %h, neither old %h nor new %h",
+                                   name, k, r, word, root_expected[k][r], data));
+            end else begin
+                expected = taken ? data : root_expected[k][r];
+                if (word !== expected)
+                    fail($sformatf("FAIL %s: ROOT[%0d][%0d] reads %h, expected %h (request %0s)",
+                                   name, k, r, word, expected, taken ? "taken" : "not taken"));
+            end
+            if (word === data)
+                root_expected[k][r] = data;
+        end
+        check_roots(name);
+
+        if (x.aborted)
+            response_name = "cut";
+        else if (x.error)
+            response_name = "ERROR";
+        $display("registers: %s: response %s, request %0s%0s", name, response_name,
+                 taken ? "taken" : "not taken", outcome);
+        cut_count++;
+    endtask
+
+    task automatic held_fields_cases();
+        state_hold    = 1000000;
+        state_in      = CUT_STATE_VALUE[1:0];
+        repetition_in = CUT_STATE_VALUE[7:4];
+        drain_root_in = CUT_STATE_VALUE[9:8];
+        state_time.push_back($time);
+        state_value.push_back(CUT_STATE_VALUE);
+        hclk_cycles(20);
+
+        seed_roots();
+        check_roots("root store seed");
+        for (int bus = 1; bus >= 0; bus--) begin
+            for (int at_acknowledge = 0; at_acknowledge <= 1; at_acknowledge++) begin
+                for (int kind = CUT_WRITE; kind <= CUT_STATE; kind++)
+                    cut_by_reset(bus, at_acknowledge, kind);
+            end
+        end
+        state_hold = 0;
+    endtask
+
     task automatic random_phase();
         for (int i = 0; i < iterations; i++) begin
             int action = $urandom_range(19, 0);
@@ -1361,6 +1593,7 @@ module prach_registers_tb;
 
         directed();
         directed_resets();
+        held_fields_cases();
         $display("registers: directed part done at %0t", $time);
         random_phase();
         $display("registers: random part done at %0t", $time);
@@ -1384,7 +1617,7 @@ module prach_registers_tb;
                 $display("registers: wait states, %s: %0d to %0d, mean %0.1f over %0d",
                          wait_names[i], wait_min[i], wait_max[i], real'(wait_sum[i]) / wait_count[i], wait_count[i]);
         end
-        if (errors == 0 && waiting_cut > 10 && accepted_count > 500)
+        if (errors == 0 && waiting_cut > 10 && accepted_count > 500 && cut_count == 12)
             $display("PASS prach_registers_tb clk %0d ps hclk %0d ps", clk_period, hclk_period);
         else
             $error("FAIL prach_registers_tb: %0d errors", errors);
