@@ -11,20 +11,31 @@ GATE_RUNS ?= $(shell python3 -c 'import json; print(" ".join(arg[6:] for entry i
 GATE_PERIOD := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
 # A run fails on the simulator's exit status, and also on the check's own
-# message, so that a simulator that lets $error pass cannot hide it.
+# message, so that a simulator that lets $error pass cannot hide it. Every
+# run goes ahead after a failure, so that the failing gates of all runs are
+# in their logs. A check that never saw the block idle asserted nothing.
 gate-check:
 	@mkdir -p $(GATE_DIR)
 	@printf '%s\n' $(GATE_RTL) $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
 		$(MACRO_MODELS) tests/tb/prach_tb.sv tests/gating/gate_check.sv > $(GATE_DIR)/files.f
-	@for run in $(GATE_RUNS); do \
+	@failed=0; idle_total=0; \
+	for run in $(GATE_RUNS); do \
 		start=$$(date +%s); \
 		$(SIM_RUN) -f $(GATE_DIR)/files.f --top prach_tb +test=$$run +period_ns=$(GATE_PERIOD) \
 			> $(GATE_DIR)/$$run.log 2>&1; \
 		status=$$?; \
 		if grep -q 'GATE CHECK FAIL' $(GATE_DIR)/$$run.log; then status=1; fi; \
-		(exit $$status); $(call sim_verdict,$(GATE_DIR)/$$run.log,BENCH PASS,gate check failed in run $$run); \
-		echo "$$run: passed in $$(( $$(date +%s) - start )) s"; \
-	done
+		idle=$$(sed -n 's/^GATE CHECK IDLE: \([0-9]*\) clk edges$$/\1/p' $(GATE_DIR)/$$run.log); \
+		if [ -z "$$idle" ]; then echo "$$run: no idle count in the log"; idle=0; status=1; fi; \
+		idle_total=$$((idle_total + idle)); \
+		if ( (exit $$status); $(call sim_verdict,$(GATE_DIR)/$$run.log,BENCH PASS,gate check failed in run $$run) ); then \
+			echo "$$run: passed in $$(( $$(date +%s) - start )) s, $$idle idle clk edges checked"; \
+		else \
+			failed=1; \
+		fi; \
+	done; \
+	if [ $$idle_total -eq 0 ]; then echo "gate check: no run was ever idle, so no gate was checked"; failed=1; fi; \
+	exit $$failed
 
 # The same runs on a copy of the RTL whose clock gates are always enabled.
 # The recursive make is given the top makefile, so a copy of it works too.
@@ -38,3 +49,13 @@ gate-check-fails:
 	@! cmp -s rtl/clock_gate.v $(GATE_FAIL_RTL)/rtl/clock_gate.v || { echo "clock_gate.v: enable not tied"; exit 1; }
 	$(call expect_failure,gate-open,-f $(firstword $(MAKEFILE_LIST)) gate-check \
 		GATE_RTL="$(addprefix $(GATE_FAIL_RTL)/,$(RTL_FILES))" GATE_DIR=$(OWN_FAIL_DIR)/gating,GATE CHECK FAIL: clock gate prach_tb.dut.u_gate_front)
+	@# Every gate must have failed on the open copy, or some gate went unprobed.
+	@# The elaborated count is held against the wrapper's instances in the RTL,
+	@# which it can only exceed through generate loops.
+	@in_rtl=$$(cat $(RTL_FILES) | grep -cE '^\s*clock_gate\s'); \
+	gates=$$(sed -n 's/^GATE CHECK GATES: \([0-9]*\)$$/\1/p' $(OWN_FAIL_DIR)/gating/*.log | sort -n | uniq); \
+	failing=$$(grep -ho 'GATE CHECK FAIL: clock gate [^ ]*' $(OWN_FAIL_DIR)/gating/*.log | sort -u | wc -l); \
+	if [ "$$(echo $$gates | wc -w)" -ne 1 ]; then echo "gate-open: runs disagree on the gate count ($$gates)"; exit 1; fi; \
+	if [ $$gates -lt $$in_rtl ]; then echo "gate-open: $$gates gates checked, $$in_rtl clock_gate instances in the RTL"; exit 1; fi; \
+	if [ $$failing -ne $$gates ]; then echo "gate-open: only $$failing of $$gates gates failed"; exit 1; fi; \
+	echo "gate-open: all $$gates gates failed ($$in_rtl clock_gate instances in the RTL)"
