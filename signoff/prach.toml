@@ -107,14 +107,15 @@ scheme = "qualified"
 from = ["u_registers.u_compute.read_data_q"]
 reason = "held on clk until the request falls; the bus side takes it once the synchronized acknowledge arrives"
 
-# Outline of release 1.1: 54% starting utilization of the netlist with
-# shared azimuth products, in a 3:1 strip, fixed at 375.408 x 125.280 um.
+# Outline of release 1.2: 54% starting utilization of the netlist with
+# clock gates at the register enables, in a 3:1 strip, fixed at
+# 371.520 x 123.660 um.
 [[goal]]
 figure = "die_width_um"
-min = 375.407
-max = 375.409
+min = 371.519
+max = 371.521
 
 [[goal]]
 figure = "die_height_um"
-min = 125.279
-max = 125.281
+min = 123.659
+max = 123.661

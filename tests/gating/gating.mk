@@ -37,7 +37,11 @@ gate-check:
 	if [ $$idle_total -eq 0 ]; then echo "gate check: no run was ever idle, so no gate was checked"; failed=1; fi; \
 	exit $$failed
 
-# The same runs on a copy of the RTL whose clock gates are always enabled.
+# The same runs on a copy of the RTL whose clock gates also open whenever
+# the check calls the block idle. Gates stand for load enables now, so a
+# gate held open changes the function, and the runs then never reach an
+# idle stretch. This copy opens every gate exactly where the check must
+# see it, and leaves the rest of the run as it was until then.
 # The recursive make is given the top makefile, so a copy of it works too.
 GATE_FAIL_RTL := $(OWN_FAIL_DIR)/gating_rtl
 
@@ -45,8 +49,8 @@ gate-check-fails:
 	@rm -rf $(GATE_FAIL_RTL) $(OWN_FAIL_DIR)/gating
 	@mkdir -p $(GATE_FAIL_RTL)/rtl
 	@cp $(RTL_FILES) $(GATE_FAIL_RTL)/rtl/
-	@sed -i -E 's/\.ENA(\s*)\(enable\)/.ENA\1(1'\''b1)/' $(GATE_FAIL_RTL)/rtl/clock_gate.v
-	@! cmp -s rtl/clock_gate.v $(GATE_FAIL_RTL)/rtl/clock_gate.v || { echo "clock_gate.v: enable not tied"; exit 1; }
+	@sed -i -E 's/\.ENA(\s*)\(enable\)/.ENA\1(enable | prach_tb.idle_state.idle)/' $(GATE_FAIL_RTL)/rtl/clock_gate.v
+	@! cmp -s rtl/clock_gate.v $(GATE_FAIL_RTL)/rtl/clock_gate.v || { echo "clock_gate.v: enable not opened"; exit 1; }
 	$(call expect_failure,gate-open,-f $(firstword $(MAKEFILE_LIST)) gate-check \
 		GATE_RTL="$(addprefix $(GATE_FAIL_RTL)/,$(RTL_FILES))" GATE_DIR=$(OWN_FAIL_DIR)/gating,GATE CHECK FAIL: clock gate prach_tb.dut.u_gate_front)
 	@# Every gate must have failed on the open copy, or some gate went unprobed.
