@@ -128,7 +128,7 @@ gds: $(FLOW_DIR)/8_gds.stamp
 views: $(FLOW_DIR)/9_views.stamp
 
 $(FLOW_DIR)/5_cts.stamp: $(FLOW_DIR)/4_place.stamp FORCE
-	$(call stage,$@,$< $(LAYOUT_CORNERS) flow/cts.tcl flow/clock_report.tcl,\
+	$(call stage,$@,$< $(LAYOUT_CORNERS) flow/cts.tcl flow/clock_report.tcl flow/gate_report.tcl,\
 		USE_SLVT=$(USE_SLVT),\
 		DB_IN=$(FLOW_DIR)/4_place.odb DB_OUT=$(FLOW_DIR)/5_cts.odb DEF_OUT=$(FLOW_DIR)/5_cts.def \
 		CHAIN_LIST=$(FLOW_DIR)/scan_chains.txt CHAIN_LIST_CTS=$(FLOW_DIR)/scan_chains_cts.txt \
@@ -144,7 +144,7 @@ $(FLOW_DIR)/6_route.stamp: $(FLOW_DIR)/5_cts.stamp FORCE
 		$(FLOW_DIR)/6_route.log,$(LAYOUT_FATAL))
 
 $(FLOW_DIR)/7_finish.stamp: $(FLOW_DIR)/6_route.stamp FORCE
-	$(call stage,$@,$< $(LAYOUT_CORNERS) flow/finish.tcl flow/clock_report.tcl,\
+	$(call stage,$@,$< $(LAYOUT_CORNERS) flow/finish.tcl flow/clock_report.tcl flow/gate_report.tcl,\
 		USE_SLVT=$(USE_SLVT),\
 		DB_IN=$(FLOW_DIR)/6_route.odb DB_OUT=$(FLOW_DIR)/7_finish.odb FLOW_DIR=$(FLOW_DIR) \
 		$(LAYOUT_RUN) flow/finish.tcl,\

@@ -245,6 +245,8 @@ set reports $::env(REPORT_DIR)
 estimate_parasitics -placement
 set clock_report_file $reports/clock_cts.txt
 source flow/clock_report.tcl
+set gate_report_file $reports/gates_cts.txt
+source flow/gate_report.tcl
 report_clock_skew > $reports/skew_cts.txt
 report_clock_skew -hold >> $reports/skew_cts.txt
 report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} > $reports/paths_max_cts.txt

@@ -43,6 +43,8 @@ set timing_report_file $reports/timing_final.txt
 source flow/timing_report.tcl
 set clock_report_file $reports/clock_final.txt
 source flow/clock_report.tcl
+set gate_report_file $reports/gates_final.txt
+source flow/gate_report.tcl
 report_clock_skew > $reports/skew_final.txt
 report_clock_skew -hold >> $reports/skew_final.txt
 foreach corner $loaded_corners {

@@ -119,3 +119,11 @@ max = 371.521
 figure = "die_height_um"
 min = 123.659
 max = 123.661
+
+# Standard cells' part of the workload power. Release 1.1's closure (run R4)
+# read 26.56 mW; the clock gates at the register enables must bring it to
+# 21.0 mW at most.
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 21.0
