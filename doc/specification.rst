@@ -420,9 +420,168 @@ released on an ``hclk`` edge by the bus's reset controller, and the ``hclk``
 domain uses it directly as its synchronous reset, so the slave answers the
 first transfer after the release.
 
-Every clock gate is enabled by its unit's functional enable ORed with the
-domain's reset, so a reset reaches gated registers too. The gates take their
-test enable from ``scan_en``.
+Clock gates
+~~~~~~~~~~~
+
+Two phase gates clock the accumulate units (``clk_front``) and the drain
+units (``clk_back``). Below them and on the free clocks, every bank of
+registers that loads under one enable and is idle for most edges has a gate
+of its own, written beside its registers, in place of a hold mux. A gated
+register loads on every edge of its gated clock. The gates take their test
+enable from ``scan_en``, so every gate is open in shift, and the gated
+registers stay in their chains.
+
+A bank whose registers reset synchronously has the domain's reset ORed into
+its gate's enable, so that a reset reaches it through a closed gate. A bank
+that is held through a reset of its own domain is gated by its load
+condition alone, because a reset must never change what the other side is
+about to take (the crossing's held fields, the read data held on ``clk``).
+Banks without a reset take no reset term either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 28 12
+
+   * - gate (clock ``clk`` unless named)
+     - bank (flip-flops)
+     - enable
+     - reset term
+   * - ``u_gate_front`` (clk)
+     - spatial transform, accumulator
+     - accumulate phase
+     - yes
+   * - ``u_gate_back`` (clk)
+     - correlator, detector, merge
+     - drain phase
+     - yes
+   * - ingress ``slot[j].u_gate_slot`` (16)
+     - fill slot j (64)
+     - beat written into slot j
+     - no
+   * - ingress ``u_gate_copy``
+     - hold buffer, its tone and repetition (1,036)
+     - copy into the hold buffer
+     - no
+   * - ingress ``u_gate_tone``
+     - tone and repetition counts, done (13)
+     - last beat of a tone
+     - yes, and flush
+   * - sequencer ``u_gate_snapshot``
+     - occasion snapshot (184)
+     - occasion taken
+     - yes
+   * - spatial ``u_gate_issue``
+     - issued tone and repetition (12)
+     - tone started
+     - no
+   * - spatial ``u_gate_group``
+     - group registers (16)
+     - last product of a group
+     - no
+   * - spatial ``u_gate_hold_shift``
+     - holding registers 0 to 2 (102)
+     - load or shift out
+     - no
+   * - spatial ``u_gate_hold_load``
+     - holding register 3 and output tags (50)
+     - load
+     - no
+   * - accumulator ``u_gate_entry``, ``u_gate_exit``
+     - entry and exit row and final flag (11 each)
+     - row start at the entry, at the exit
+     - no
+   * - accumulator ``u_gate_low_ring``, ``u_gate_high_ring``
+     - low and high word lanes (256 each)
+     - capture or turn of the ring
+     - no
+   * - root store ``u_gate_port``
+     - port write data and root word (160)
+     - last step of a port access
+     - no
+   * - root store ``u_gate_word``
+     - read word (128)
+     - correlator read or port step
+     - no
+   * - root store ``u_gate_root``
+     - correlator root word (32)
+     - correlator read, third stage
+     - no
+   * - detector ``g_window[w].u_gate_held`` (16)
+     - held peak and offset of window w (40)
+     - end of a frame
+     - no
+   * - detector ``u_gate_frame_tags``
+     - frame tags (9)
+     - end of a frame
+     - yes
+   * - merge ``u_gate_frame``
+     - frame row, column, root and last flag (9)
+     - frame taken
+     - yes
+   * - merge ``u_gate_job``
+     - job fields (16)
+     - job start or job running
+     - yes
+   * - merge ``u_gate_lower``, ``u_gate_left``, ``u_gate_right_upper``, ``u_gate_center``
+     - the five operands and the center's tags (180)
+     - operand read for its slot
+     - no
+   * - merge ``u_gate_window``
+     - window registers (67)
+     - operands valid
+     - no
+   * - merge ``u_gate_report``
+     - report word (64)
+     - last divide step
+     - no
+   * - divider ``u_gate_numerator``, ``u_gate_remainder``, ``u_gate_divisor`` (two dividers)
+     - numerator (33), remainder and quotient (36), divisor (36)
+     - prepare, load or step, load
+     - no
+   * - report ``slot[k].u_gate_slot`` (15)
+     - FIFO word k (65)
+     - push into slot k
+     - no
+   * - report ``u_gate_hold``
+     - holding register (64)
+     - detection taken
+     - no
+   * - report ``u_gate_out``
+     - output register (64)
+     - output load
+     - yes
+   * - registers ``u_gate_address``, ``u_gate_config``, ``u_gate_length``, ``u_gate_threshold``, ``g_window_start[w].u_gate_word`` (4), ``u_gate_read`` (hclk)
+     - address phase (13), configuration (15), window length (9), threshold (32), window start (4 x 32), bus read data (32)
+     - address phase, the write strobe of each register, read answered
+     - yes (``hresetn``)
+   * - registers ``u_gate_held`` (hclk)
+     - held type, address and data (45)
+     - request raised
+     - no
+   * - registers ``u_gate_held_config`` (hclk)
+     - held configuration copy (184)
+     - commit request raised
+     - no
+   * - registers ``u_gate_read_data``
+     - read data held for the bus (32)
+     - status read or root read answered
+     - no
+   * - registers ``u_gate_committed``
+     - committed configuration (184)
+     - commit taken
+     - yes
+   * - counters ``g_counter[i].u_counter.u_gate_count`` (8)
+     - event count (16)
+     - count or clear
+     - yes
+
+The detector's running peak and its offset keep their hold muxes, because
+their enable is the 32-bit new-maximum compare in the same cycle and would
+reach a gate too late. Registers that load on every edge of their phase (the
+inverse transform's pipeline, the bank select registers, the port registers)
+and control registers of fewer than eight flip-flops stay as they are. The
+macros keep the clock of their phase, because a macro's view charges its
+clock pin on every edge whatever the chip enable.
 
 Crossings
 ~~~~~~~~~
@@ -504,9 +663,9 @@ Floorplan
 
 The outline is a 3:1 strip between the front end (north) and the fronthaul
 packetizer (south), at 54% starting utilization. For the netlist of release
-1.1, with shared azimuth products, that is 375.408 x 125.280 um, and the
-outline stays fixed at that size from then on (release 1.0 had 392.256 x
-130.680 um). The ingress pins lie on the
+1.2, with clock gates at the register enables, that is 371.520 x 123.660 um,
+and the outline stays fixed at that size from then on (release 1.1 had
+375.408 x 125.280 um and release 1.0 392.256 x 130.680 um). The ingress pins lie on the
 north edge over the spatial zone, the report pins on the south edge under
 zone D, and the control, strobe, clock, reset and scan pins on the west edge.
 Signals route on M1 to M7. M8 and M9 carry only the power mesh, which is fed
