@@ -28,6 +28,14 @@ repair_timing -hold -hold_margin $hold_margin
 set_dont_use $delay_cells
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
+
+# The repairs run with scan_en held low, and a constant net has no slew,
+# so the scan enable's tree is mended with the enable free. In trial T1 a
+# BUFx2 of that tree drove 41 loads at 347 ps at the slow corner after
+# routing, against the library's 320 ps.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
 check_placement
