@@ -45,6 +45,7 @@ bench merge prach_merge_tb "tests/unit/prach_merge_tb.sv rtl/prach_merge.v rtl/p
 bench report prach_report_tb "tests/unit/prach_report_tb.sv rtl/prach_report.v $gate_files" ""
 registers_files="tests/unit/prach_registers_tb.sv rtl/prach_registers.v rtl/prach_registers_bus.v rtl/prach_registers_compute.v rtl/prach_registers_counter.v rtl/sync_bit.v rtl/reset_sync.v rtl/prach_root_store.v rtl/sram_256x128.v tests/models/fakeram_256x128.v $gate_files"
 bench registers prach_registers_tb "$registers_files" "+verilator+seed+1 +clk_ps=904 +hclk_ps=2000"
+bench counter prach_registers_counter_tb "tests/unit/prach_registers_counter_tb.sv rtl/prach_registers_counter.v $gate_files" ""
 bench root_store prach_root_store_tb "tests/unit/prach_root_store_tb.sv rtl/prach_root_store.v rtl/sram_256x128.v tests/models/fakeram_256x128.v $gate_files" ""
 bench sequencer prach_sequencer_tb "tests/unit/prach_sequencer_tb.sv rtl/prach_sequencer.v $gate_files" ""
 

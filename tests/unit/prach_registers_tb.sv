@@ -292,6 +292,7 @@ module prach_registers_tb;
     int     count_high [0:7];
     int     event_weight [0:6];
     bit     saturate_test = 1'b0;
+    bit     saturate_every = 1'b0;
     longint state_time [$];
     bit [9:0] state_value [$];
     int     state_hold = 0;
@@ -322,7 +323,7 @@ module prach_registers_tb;
             end
         end else begin
             for (int i = 0; i < 7; i++) begin
-                events_in[i] = ($urandom_range(event_weight[i] * 4, 0) == 0 || saturate_test && i == 0);
+                events_in[i] = ($urandom_range(event_weight[i] * 4, 0) == 0 || saturate_test && i == 0 || saturate_every);
                 if (events_in[i]) begin
                     event_total[i]++;
                     count_low[i]  = saturate(count_low[i] + 1);
@@ -1194,15 +1195,17 @@ module prach_registers_tb;
             post(make(12'hD00 + 4 * i, 1'b0, 32'd0));
         finish_all();
 
-        // a counter saturates at 65,535
-        saturate_test = 1'b1;
+        // every counter with an event input saturates at 65,535
+        saturate_every = 1'b1;
         #(70000 * clk_period);
-        saturate_test = 1'b0;
-        y = make(12'hD04, 1'b0, 32'd0);
-        run(y);
-        if (y.read_data != 32'd65535)
-            fail($sformatf("OCCASIONS after 70,000 events reads %0d", y.read_data));
-        write_word(12'hD04, 32'd0);
+        saturate_every = 1'b0;
+        for (int i = 1; i <= 7; i++) begin
+            y = make(12'hD00 + 4 * i, 1'b0, 32'd0);
+            run(y);
+            if (y.read_data != 32'd65535)
+                fail($sformatf("counter %0d after 70,000 events reads %0d", i, y.read_data));
+            write_word(12'hD00 + 4 * i, 32'd0);
+        end
 
         // clears while the counter counts every cycle
         saturate_test = 1'b1;
