@@ -24,7 +24,7 @@ BENCHES = [
     ('correlator', 'prach_correlator_tb',
      IFFT + ['rtl/prach_correlator.v', 'rtl/prach_detector.v'] + GATE, ['+drains=4']),
     ('detector', 'prach_detector_tb',
-     ['rtl/prach_detector.v', 'rtl/prach_correlator_dot.v'] + GATE, ['+groups=7']),
+     ['rtl/prach_detector.v', 'rtl/prach_correlator_dot.v'] + GATE, ['+groups=11']),
 ]
 
 

@@ -1,7 +1,7 @@
 // Detector alone against the model's window peaks
 module prach_detector_tb;
 
-    localparam MAX_FRAMES = 16;
+    localparam MAX_FRAMES = 256;
 
     reg clk = 1'b0;
 

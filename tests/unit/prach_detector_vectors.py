@@ -67,6 +67,19 @@ def groups(seed):
     # a reset part-way into a frame; the frames after it start afresh
     result.append(dict(windows=16, length=128, starts=list(generator.randint(0, 256, size=16)),
                        frames=random_frames(3), reset_after=100))
+
+    # boundary sweeps: one loud lag per frame, at every lag in turn over a
+    # quiet background, so each frame tests that lag against all 16 windows
+    sweep = []
+    for lag in range(model.FRAME):
+        frame = generator.randint(-40, 41, size=(model.FRAME, 2))
+        frame[model.bitrev8(lag)] = (20000, -15000)
+        sweep.append(frame)
+    for length, starts in ((37, [(16 * w + 250) % 256 for w in range(16)]),
+                           (200, [(97 * w + 13) % 256 for w in range(16)]),
+                           (1, [(17 * w + 255) % 256 for w in range(16)]),
+                           (129, list(generator.randint(0, 256, size=16)))):
+        result.append(dict(windows=16, length=length, starts=starts, frames=sweep, reset_after=0))
     return result
 
 
