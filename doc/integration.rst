@@ -30,30 +30,32 @@ The floorplan script takes the outline as given and
 stops if the netlist no longer fills it at 54%, the floorplan check holds the
 die to it, and the sign-off configuration holds it as a goal of its own,
 inside the specification's 51,261 um2. The zones run west to east in the
-order of the data flow. Widths and areas are those of run R4.
+order of the data flow. Widths and synthesized cell areas are those of run
+P5.
 
 ====  ========  ==========================================  ===========
 zone  width     contents                                    cell area
 ====  ========  ==========================================  ===========
-A     9.9 um    AHB-Lite slave, registers, crossings         399 um2
+A     9.9 um    AHB-Lite slave, registers, crossings         347 um2
                 (fenced during global placement)
-B     33.7 um   ingress, spatial transform, accumulator,     2,179 um2
+B     33.7 um   ingress, spatial transform, accumulator,     1,945 um2
                 sequencer
 C     214.3 um  five beam-store banks flush with the south   750 um2
                 edge, three pin channels of 16 um, a band
-                of 41 um above the banks for the bank
+                of 39.7 um above the banks for the bank
                 registers, hold buffers and buses
-D     117.5 um  root store, register files, peak store,      4,790 um2
+D     113.6 um  root store, register files, peak store,      4,468 um2
                 correlator, detector, merge, report
 ====  ========  ==========================================  ===========
 
 Zones A and B are sized at 55% density of their own cells, but zone A is
 never narrower than the buffers of its west pins need and zone B never
-narrower than its 67 north pins need. In release 1.1 the pins set zone B
-(33.7 um, where its cells alone would give 31.6 um). Zone C is fixed by the
-banks and channels, and zone D takes the rest. With the lower die the band
-above the banks is 41 um instead of 47 um, and global routing was checked
-there before detailed routing (run R4). Only zone A is fenced,
+narrower than its 67 north pins need. Both now take their least width: the
+pins set zone B (33.7 um, where its cells alone would give 28.6 um). Zone C
+is fixed by the banks and channels, and zone D takes the rest. With the
+lower die the band above the banks is 39.7 um (41 um in release 1.1 and
+47 um in release 1.0), and global routing was checked there before detailed
+routing (run R5). Only zone A is fenced,
 because the layout tool keeps buffers out of every placement region, and the
 other zones' cells find their places by their connections to the macros and
 pins. The fence holds during global placement only. Repair adds its buffers
@@ -123,7 +125,9 @@ Size
 
 The plan sized the design at about 50,000 placed cells. Release 1.0 placed
 85,186 (run R3). Release 1.1 takes out the cells whose cause was found and
-keeps the function bit for bit, and places 64,561 (run R4).
+keeps the function bit for bit, and places 64,561 (run R4). Release 1.2
+replaces the hold muxes of the enabled register banks with clock gates and
+places 58,946 (run R5).
 
 ============================  ==============  ==============  =====================
 count (run)                   SPATIAL_MACS 8  SPATIAL_MACS 4  note
@@ -137,7 +141,14 @@ placed, release 1.1 (P4)      64,910          64,028          without 3,591 taps
                                                               (3,609 at 8)
 routed, release 1.1 (R4)      66,547          64,561          550 clock buffers,
                                                               1,169 hold cells
+synthesized, release 1.2                      50,613          101 clock gates,
+                                                              14,148 flip-flops
+placed, release 1.2 (P5)                      55,349          without 3,537 taps
+routed, release 1.2 (R5)                      58,946          1,048 clock buffers,
+                                                              2,458 hold cells
 ============================  ==============  ==============  =====================
+
+Release 1.2 was not built at ``SPATIAL_MACS = 8``.
 
 The counts at ``SPATIAL_MACS = 8`` come from a trial of the same commit on an
 outline sized for that netlist (377.568 x 125.820 um) through routing. Half
