@@ -211,7 +211,9 @@ and so were the clock gates of release 1.2, which added R-21.
      - The reset goes only into the gates of banks whose registers reset
        synchronously. Banks held through a reset are gated by their load
        condition alone, or keep their muxes.
-     - ``prach_registers`` unit bench (COVERAGE_PLACEHOLDER)
+     - ``prach_registers`` unit bench (each domain reset alone one edge after
+       the request and after the acknowledge of a root write, a root read
+       and a STATE read, then every root read back), ``fabric_reset``
 
 The review also checked, by arithmetic from the plan and the kit's views, and
 found sound: the macro area (17,289 um2) inside a 390 x 130 um outline at 54%,

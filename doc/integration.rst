@@ -237,18 +237,27 @@ The guard band is 10 ps of setup and 5 ps of hold against the recovery's own
 timing, which reads the closure's parasitics. In runs R2 and R3 the flow's
 last timing was 13.1 and 9.2 ps more pessimistic than sign-off on setup at SS,
 and 0.0 and 0.3 ps more optimistic on hold at FF. In run R4 the pairs are
-8.7 ps (setup) and 2.2 ps (hold). A trial of the recovery on
+8.7 ps (setup) and 2.2 ps (hold), and in run R5 10.0 ps (setup) and 1.3 ps
+(hold, the flow again the more optimistic). A trial of the recovery on
 R2's database showed that a swapped path can read up to 3.8 ps better in the
 flow than at sign-off. The band covers that spread with room to spare on
 setup, and the hold band stays well above the 0.3 ps seen, although a slower
 cell can only add to a path's hold slack.
 
 The leakage goal of the recovered layout is derived from the closure run
-R4, whose 1.1826 mW at TT is 1.1601 mW for the nine macros' views and
-22.5 uW for the standard cells. The macros' part is beyond the recovery, so
+R5, whose 1.1874 mW at TT is 1.1601 mW for the nine macros' views and
+27.2 uW for the standard cells. The macros' part is beyond the recovery, so
 the goal asks it to take at least a third off the cells' part, which is at
-most 1.176 mW in all. Release 1.0 derived 1.186 mW the same way from run
-R3 (38.4 uW of cells).
+most 1.178 mW in all (rounded down from 1.1783 mW). Release 1.1 derived
+1.176 mW the same way from run R4 (22.5 uW of cells), and release 1.0
+1.186 mW from run R3 (38.4 uW). The cells' part rose in release 1.2 because
+the gated subtrees add about 500 clock buffers, which stay LVT with the rest
+of the tree.
+
+Both configurations also hold the standard cells' part of the workload
+power (``power_mw - macro_power_mw``) to 21.0 mW as a goal of their own.
+Release 1.1's closure (run R4) read 26.56 mW, and the clock gates at the
+register enables of release 1.2 bring it to 18.66 mW (run R5).
 
 Hand-off views
 --------------
@@ -312,8 +321,8 @@ clocks stay ideal and the budgets count from the clock ports.
 Timing at the top
 ~~~~~~~~~~~~~~~~~
 
-These figures come from the hand-off views of release 1.1, which are those
-of run V2's recovered layout, and from sign-off of runs R4 and V2. From the
+These figures come from the hand-off views of release 1.2, which are those
+of run V3's recovered layout, and from sign-off of runs R5 and V3. From the
 views, each figure is the table entry at the smallest transition and the
 load nearest 4 fF, as a range over the bits and both edges. Latency,
 clock-to-output and setup and hold at the ports count from the edge at the
@@ -322,27 +331,29 @@ clock-to-output and setup and hold at the ports count from the edge at the
 =================================================  ===============  ===============
 figure                                             SS               FF
 =================================================  ===============  ===============
-``clk`` latency, port to registers (views)         300 to 354 ps    189 to 224 ps
-``clk`` mean arrival at registers (sign-off)       352 ps           218 ps
-``hclk`` mean arrival at registers (sign-off)      127 ps           72 ps
-``m_axis_tdata`` clock-to-output                   462 to 568 ps    272 to 312 ps
-``s_axis_tdata`` setup                             -111 to -51 ps   -101 to -79 ps
-``s_axis_tdata`` hold                              153 to 196 ps    130 to 153 ps
-``clk`` minimum period                             894.0 ps         591.0 ps
-hold slack inside the block (sign-off)             +29.5 ps         +7.3 ps
+``clk`` latency, port to registers (views)         334 to 385 ps    203 to 238 ps
+``clk`` mean arrival at registers (sign-off)       382 ps           231 ps
+``hclk`` mean arrival at registers (sign-off)      193 ps           109 ps
+``m_axis_tdata`` clock-to-output                   496 to 572 ps    285 to 317 ps
+``s_axis_tdata`` setup                             -168 to -109 ps  -128 to -108 ps
+``s_axis_tdata`` hold                              213 to 258 ps    163 to 184 ps
+``clk`` minimum period                             894.0 ps         559.8 ps
+hold slack inside the block (sign-off)             +27.2 ps         +7.9 ps
 =================================================  ===============  ===============
 
 The port budgets of the specification (*Port budgets*) count from the mean
 clock arrival at the block's registers. The top's tree must therefore reach
-the ``clk`` port early by the block's own latency, 352 ps at SS and 218 ps at
+the ``clk`` port early by the block's own latency, 382 ps at SS and 231 ps at
 FF, so that the block's registers are clocked with those of the front end and
-the packetizer, and ``hclk`` early by 127 ps and 72 ps. The sign-off figures
-include the x4 buffer that drives each port in the block's constraints. The
-latency moves by 134 ps between the corners, so a top tree that is balanced
-at SS must be checked again at FF. The minimum period of ``clk`` passes
-through the SRAMs, whose views are typical only, so it is an estimate.
+the packetizer, and ``hclk`` early by 193 ps and 109 ps. Release 1.2's clock
+gates add about 30 ps to the ``clk`` latency and 66 ps to the ``hclk``
+latency of release 1.1. The sign-off figures include the x4 buffer that
+drives each port in the block's constraints. The latency moves by 151 ps
+between the corners, so a top tree that is balanced at SS must be checked
+again at FF. The minimum period of ``clk`` passes through the SRAMs, whose
+views are typical only, so it is an estimate.
 
-The block leaves 7.3 ps of hold at FF, on the write data of beam-store bank
+The block leaves 7.9 ps of hold at FF, on the write data of beam-store bank
 2. The models hold only the arcs at the ports, so the top must time the block
 flat (its netlist and the SPEF of each corner) at FF with the top's own clock
 tree, and drive ``clk`` and ``hclk`` with at least an x4 buffer, as the block
@@ -353,13 +364,19 @@ Supply
 
 The block's supply pins are its M9 straps, 1.6 um wide and over the full
 height: ``VSS`` at x = 1.2 + 21.6k um and ``VDD`` 3.6 um to the right of
-each, 18 straps of each. M8 carries the block's own mesh,
+each, 18 of ``VSS`` and 17 of ``VDD``, since the last ``VDD`` position
+(372.0 um) lies beyond the die of release 1.2. M8 carries the block's own mesh,
 and the abstract obstructs M1 to M9 over the whole block apart from these
 pins. The top feeds the straps from the Pad layer through V9, or continues them with its own M9 straps at the same
 positions across the north and south edges, which the pins reach. The
-block's static drop is 1.56% (10.9 mV, run V2) fed from every M9 strap. The
-top's drop up to the straps adds to it, so the top has 1.44% of the
-specification's 3% a rail left.
+block's static drop is 1.91% (13.4 mV, run V3) fed from every M9 strap
+(1.56% in release 1.1). The worst point is again at a register file of the
+inverse transform, whose power the specification fixes. Both rails rose,
+``VSS`` with the same 18 straps, while the cells' power fell. The register
+files sit elsewhere against the straps in the narrower zone D, which we take
+as the likely cause but have not analysed further. The top's drop up to the
+straps adds to the block's, so the top has 1.09% of the specification's 3%
+a rail left.
 
 Pins, resets and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -21,6 +21,9 @@ V1     77dd1f4  recovery     +7.5    0        +7.7    0         0      51,260 di
 P4     72f01dd  placement    +31.1   0        +33.1                    27,188      64,028
 R4     72f01dd  routed       +39.5   0        +7.3    0         0      47,031 die  64,561
 V2     72f01dd  recovery     +11.8   0        +7.3    0         0      47,031 die  64,561
+P5     ccf6ba3  placement    +32.0   0        +31.1                    26,381      55,349
+R5     ccf6ba3  routed       +54.4   0        +7.9    0         0      45,942 die  58,946
+V3     ccf6ba3  recovery     +14.2   0        +7.9    0         0      45,942 die  58,946
 =====  =======  ===========  ======  =======  ======  ========  =====  ==========  ======
 
 The sign-off command's own table of figures is ``runs/signoff.csv``, written
@@ -32,9 +35,12 @@ four further DRC draws on the recovered layout. Release 1.1 (runs P4, R4
 and V2, the RTL with shared azimuth products) has its own
 (``release-1.1``), the sign-off of commit 44055fb from a clean checkout,
 which rebuilt R4 and V2 exactly, with four further DRC draws on V2.
+Release 1.2 (runs P5, R5 and V3, the RTL with clock gates at the register
+enables) has its own (``release-1.2``).
 
 The trials behind each change of release 1.1 (X0 to X4 on the release 1.0
-RTL, and the full-rate value of the sizing parameter) are in P4's record.
+RTL, and the full-rate value of the sizing parameter) are in P4's record,
+and trial T1 of release 1.2 (the scan enable's slew) is in R5's.
 
 Runs that judge one part of a layout rather than build one have a record
 but no row: ``ir1`` compares the flow's static drop analysis with sign-off's
