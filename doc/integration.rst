@@ -84,22 +84,25 @@ edge    layer  order                                               pitch      fi
 north   M5     west to east: ``s_axis_tdata[0]`` to ``[63]``,      0.384 um   14.124 to 41.580
                ``s_axis_tvalid``, ``s_axis_tlast``,
                ``s_axis_tready``
-south   M5     west to east: ``m_axis_tdata[0]`` to ``[63]``,      0.384 um   303.996 to 331.260
+south   M5     west to east: ``m_axis_tdata[0]`` to ``[63]``,      0.384 um   302.028 to 329.340
                ``m_axis_tvalid``, ``m_axis_tlast``,
                ``m_axis_tready``
-west    M4     north to south, AHB-Lite: ``ahb_hsel``,             0.576 um   99.180 to 46.188
+west    M4     north to south, AHB-Lite: ``ahb_hsel``,             0.576 um   98.364 to 45.372
                ``ahb_haddr[0]`` to ``[11]``, ``ahb_htrans``,
-               ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot`` (e     h
-               from bit 0), ``ahb_hwrite``, ``ahb_hready``,
-               ``ahb_hwdata[0]`` to ``[31]``, ``ahb_hrdata[0]`
+               ``ahb_hsize``, ``ahb_hburst``, ``ahb_hprot``
+               (each from bit 0), ``ahb_hwrite``, ``ahb_hready``,
+               ``ahb_hwdata[0]`` to ``[31]``, ``ahb_hrdata[0]``
                to ``[31]``, ``ahb_hreadyout``, ``ahb_hresp``
-west    M4     occasion strobe: ``occasion_start``                 0.576 um   43.884
-west    M4     clocks and resets: ``hclk``, ``hresetn``,           0.576 um   41.532 to 39.804
+west    M4     occasion strobe: ``occasion_start``                 0.576 um   43.068
+west    M4     clocks and resets: ``hclk``, ``hresetn``,           0.576 um   40.716 to 38.988
                ``clk``, ``rst_n``
-west    M4     scan: ``scan_en``, ``scan_in[0]`` to ``[7]``,       0.576 um   37.500 to 28.284
+west    M4     scan: ``scan_en``, ``scan_in[0]`` to ``[7]``,       0.576 um   36.636 to 27.420
                ``scan_out[0]`` to ``[7]``
 ======  =====  ==================================================  =========  ==================
 
+Positions are those of run R5 (release 1.2). Against release 1.1 the north
+pins stay where they were, the south pins move 1.968 um west with zone D,
+and the west groups move 0.816 um south with the lower die's centre.
 The north pins lie over the middle of zone B and the south pins in the gap
 between the root store and the peak store. The west groups are 2.304 um
 apart and centered on the edge. North and south pins are 0.024 x 0.084 um,
