@@ -36,7 +36,10 @@ and V2, the RTL with shared azimuth products) has its own
 (``release-1.1``), the sign-off of commit 44055fb from a clean checkout,
 which rebuilt R4 and V2 exactly, with four further DRC draws on V2.
 Release 1.2 (runs P5, R5 and V3, the RTL with clock gates at the register
-enables) has its own (``release-1.2``).
+enables) has its own (``release-1.2``), the sign-off of commit 87a6dbf from
+a clean checkout, which gave R5's and V3's sign-off figures to the last
+digit and a layout byte for byte equal to a second build of that commit,
+with four further DRC draws on V3's layout.
 
 The trials behind each change of release 1.1 (X0 to X4 on the release 1.0
 RTL, and the full-rate value of the sizing parameter) are in P4's record,

@@ -90,5 +90,8 @@ not recorded apart.
 14). The release record gives each draw and the share of the die they
 covered.
 
-Not checked: the DRC deck's windows outside the draws, and the macros'
-timing beyond their typical-only views, whose figures are estimates.
+Not checked: the DRC deck's windows outside the draws, the macros'
+timing beyond their typical-only views, whose figures are estimates, and
+120 of the 44,449 compare points between the RTL and the recovered netlist
+(all in the spatial multipliers' product registers), which rest on 20,000
+random cycles, not on proof (the release run's figure).
