@@ -375,11 +375,24 @@ positions across the north and south edges, which the pins reach. The
 block's static drop is 1.91% (13.4 mV, run V3) fed from every M9 strap
 (1.56% in release 1.1). The worst point is again at a register file of the
 inverse transform, whose power the specification fixes. Both rails rose,
-``VSS`` with the same 18 straps, while the cells' power fell. The register
-files sit elsewhere against the straps in the narrower zone D, which we take
-as the likely cause but have not analysed further. The top's drop up to the
-straps adds to the block's, so the top has 1.09% of the specification's 3%
-a rail left.
+``VSS`` with the same 18 straps, while the cells' power fell. The cause is
+where the register files sit against the M5 straps, which run at a pitch
+of 5.4 um and take the files' M4 supply pins down from M6. In release 1.1
+the files' left edge was at x = 316.224 um, and two M5 straps of each rail
+crossed each file. In release 1.2 it is at 314.496 um, 1.7 um further west
+in the narrower zone D, and only one strap of each rail crosses each
+8.36 um wide file, so the 64 x 64 file has half the M4 to M5 vias
+(``VDD`` 17 against 35, ``VSS`` 18 against 37) and half the M5 to M6
+vias. Its drop rose from 10.9 to 13.4 mV on ``VDD`` and from 9.0 to
+11.6 mV on ``VSS``; the beam-store banks stayed at 2.2 to 2.7 mV. These
+figures are the sign-off command's drop maps of run V3 (release run) and
+of release 1.1's recovery rebuilt from its own checkout, with the vias
+counted in each DEF. By the strap positions (``VSS`` at 313.5, 318.9 and
+324.3 um, ``VDD`` 0.192 um east of each), a left edge from about 310.9 to
+313.4 um, or back at about 316.2 um, would put two straps of each rail over
+the files again. That was not tried, and the floorplan of release 1.2 is
+left as signed off. The top's drop up to the straps adds to
+the block's, so the top has 1.09% of the specification's 3% a rail left.
 
 Pins, resets and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

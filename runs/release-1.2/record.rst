@@ -60,6 +60,22 @@ cells (no taps, fill or decap), and the flow's last slack was +30.84 ps
 (setup, SS) and +9.52 ps (hold, FF), the figures of run R4's record. The
 sign-off command was not run on that build.
 
+On that build the sign-off command also ran the workload power and the
+drop analysis alone (``signoff run signoff/prach_vt.toml -j 4 -D build=build
+--only power,ir``, 839 s, SIGNOFF PARTIAL as any such run): 70.653 mW and
+1.56% on ``VDD``, run V2's recorded figures. Its drop map, against the
+release run's, gives the cause of release 1.2's higher drop at the inverse
+transform's register files, which the integration notes (*Supply*) give:
+
+.. code-block:: none
+
+   64 x 64 register file          release 1.1 (V2)   release 1.2 (V3)
+   left edge                      316.224 um         314.496 um
+   M5 straps of each rail over it 2                  1
+   M4 to M5 vias, VDD and VSS     35 and 37          17 and 18
+   M5 to M6 vias, VDD and VSS     10 and 10          5 and 5
+   drop, VDD and VSS              10.9 and 9.0 mV    13.4 and 11.6 mV
+
 DRC draws
 ---------
 
