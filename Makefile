@@ -5,6 +5,9 @@ SPATIAL_MACS ?= 4
 THREADS ?= 8
 USE_SLVT ?= 0
 
+# clk period of the speed grade in ps, which the functional constraints take
+CLK_PERIOD_PS ?= 904
+
 ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must name the flow folder that holds the ASAP7 platform)
 endif
@@ -34,7 +37,7 @@ LIBERTY := $(foreach vt,RVT LVT SLVT,\
 	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz) \
 	$(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 
-export THREADS USE_SLVT PLATFORM_DIR REPORT_DIR
+export THREADS USE_SLVT CLK_PERIOD_PS PLATFORM_DIR REPORT_DIR
 
 include tools/flow.mk
 include eco/eco.mk
@@ -73,7 +76,7 @@ synth: $(SYNTH_DIR)/synth.stamp
 $(SYNTH_DIR)/synth.stamp: FORCE
 	@mkdir -p $(SYNTH_DIR)
 	$(call stage,$@,design.json $(RTL_FILES) tools/synth.tcl constraints/prach_func.sdc,\
-		SPATIAL_MACS=$(SPATIAL_MACS),\
+		SPATIAL_MACS=$(SPATIAL_MACS) CLK_PERIOD_PS=$(CLK_PERIOD_PS),\
 		SYNTH_DIR=$(SYNTH_DIR) LIB_DIR=$(LIB_DIR) MACROS="$(MACROS)" SPATIAL_MACS=$(SPATIAL_MACS) \
 		RTL_FILES="$(RTL_FILES)" SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) SDC_FILE=constraints/prach_func.sdc \
 		$(SYNTH_RUN),$(SYNTH_DIR)/synth.log,$(SYNTH_FATAL))
@@ -87,21 +90,21 @@ place: $(FLOW_DIR)/4_place.stamp
 
 $(FLOW_DIR)/1_floorplan.stamp: $(SYNTH_DIR)/synth.stamp FORCE
 	$(call stage,$@,$< $(LAYOUT_COMMON) flow/floorplan.tcl constraints/prach_func.sdc,\
-		USE_SLVT=$(USE_SLVT),\
+		USE_SLVT=$(USE_SLVT) CLK_PERIOD_PS=$(CLK_PERIOD_PS),\
 		DB_IN= NETLIST=$(SYNTH_DIR)/prach.v DB_OUT=$(FLOW_DIR)/1_floorplan.odb \
 		DEF_OUT=$(FLOW_DIR)/1_floorplan.def $(LAYOUT_RUN) flow/floorplan.tcl,\
 		$(FLOW_DIR)/1_floorplan.log,$(LAYOUT_FATAL))
 
 $(FLOW_DIR)/2_pdn.stamp: $(FLOW_DIR)/1_floorplan.stamp FORCE
 	$(call stage,$@,$< $(LAYOUT_COMMON) flow/pdn.tcl,\
-		USE_SLVT=$(USE_SLVT),\
+		USE_SLVT=$(USE_SLVT) CLK_PERIOD_PS=$(CLK_PERIOD_PS),\
 		DB_IN=$(FLOW_DIR)/1_floorplan.odb DB_OUT=$(FLOW_DIR)/2_pdn.odb \
 		DEF_OUT=$(FLOW_DIR)/2_pdn.def $(LAYOUT_RUN) flow/pdn.tcl,\
 		$(FLOW_DIR)/2_pdn.log,$(LAYOUT_FATAL))
 
 $(FLOW_DIR)/3_scan.stamp: $(FLOW_DIR)/2_pdn.stamp FORCE
 	$(call stage,$@,$< $(LAYOUT_COMMON) flow/scan.tcl,\
-		USE_SLVT=$(USE_SLVT) SYNC_PATTERNS=$(SYNC_PATTERNS),\
+		USE_SLVT=$(USE_SLVT) CLK_PERIOD_PS=$(CLK_PERIOD_PS) SYNC_PATTERNS=$(SYNC_PATTERNS),\
 		DB_IN=$(FLOW_DIR)/2_pdn.odb DB_OUT=$(FLOW_DIR)/3_scan.odb DEF_OUT=$(FLOW_DIR)/3_scan.def \
 		CHAIN_LIST=$(FLOW_DIR)/scan_chains.txt SYNC_PATTERNS="$(SYNC_PATTERNS)" \
 		$(LAYOUT_RUN) flow/scan.tcl,\
@@ -109,7 +112,7 @@ $(FLOW_DIR)/3_scan.stamp: $(FLOW_DIR)/2_pdn.stamp FORCE
 
 $(FLOW_DIR)/4_place.stamp: $(FLOW_DIR)/3_scan.stamp FORCE
 	$(call stage,$@,$< $(LAYOUT_COMMON) flow/place.tcl flow/read_constraints.tcl constraints/prach_func.sdc,\
-		USE_SLVT=$(USE_SLVT),\
+		USE_SLVT=$(USE_SLVT) CLK_PERIOD_PS=$(CLK_PERIOD_PS),\
 		DB_IN=$(FLOW_DIR)/3_scan.odb DB_OUT=$(FLOW_DIR)/4_place.odb DEF_OUT=$(FLOW_DIR)/placed.def \
 		NETLIST_OUT=$(FLOW_DIR)/placed.v $(LAYOUT_RUN) flow/place.tcl,\
 		$(FLOW_DIR)/4_place.log,$(LAYOUT_FATAL))
@@ -129,7 +132,7 @@ views: $(FLOW_DIR)/9_views.stamp
 
 $(FLOW_DIR)/5_cts.stamp: $(FLOW_DIR)/4_place.stamp FORCE
 	$(call stage,$@,$< $(LAYOUT_CORNERS) flow/cts.tcl flow/clock_report.tcl flow/gate_report.tcl,\
-		USE_SLVT=$(USE_SLVT),\
+		USE_SLVT=$(USE_SLVT) CLK_PERIOD_PS=$(CLK_PERIOD_PS),\
 		DB_IN=$(FLOW_DIR)/4_place.odb DB_OUT=$(FLOW_DIR)/5_cts.odb DEF_OUT=$(FLOW_DIR)/5_cts.def \
 		CHAIN_LIST=$(FLOW_DIR)/scan_chains.txt CHAIN_LIST_CTS=$(FLOW_DIR)/scan_chains_cts.txt \
 		$(LAYOUT_RUN) flow/cts.tcl,\
@@ -138,14 +141,14 @@ $(FLOW_DIR)/5_cts.stamp: $(FLOW_DIR)/4_place.stamp FORCE
 
 $(FLOW_DIR)/6_route.stamp: $(FLOW_DIR)/5_cts.stamp FORCE
 	$(call stage,$@,$< $(LAYOUT_CORNERS) flow/route.tcl,\
-		USE_SLVT=$(USE_SLVT),\
+		USE_SLVT=$(USE_SLVT) CLK_PERIOD_PS=$(CLK_PERIOD_PS),\
 		DB_IN=$(FLOW_DIR)/5_cts.odb DB_OUT=$(FLOW_DIR)/6_route.odb DEF_OUT=$(FLOW_DIR)/6_route.def \
 		$(LAYOUT_RUN) flow/route.tcl,\
 		$(FLOW_DIR)/6_route.log,$(LAYOUT_FATAL))
 
 $(FLOW_DIR)/7_finish.stamp: $(FLOW_DIR)/6_route.stamp FORCE
 	$(call stage,$@,$< $(LAYOUT_CORNERS) flow/finish.tcl flow/clock_report.tcl flow/gate_report.tcl,\
-		USE_SLVT=$(USE_SLVT),\
+		USE_SLVT=$(USE_SLVT) CLK_PERIOD_PS=$(CLK_PERIOD_PS),\
 		DB_IN=$(FLOW_DIR)/6_route.odb DB_OUT=$(FLOW_DIR)/7_finish.odb FLOW_DIR=$(FLOW_DIR) \
 		$(LAYOUT_RUN) flow/finish.tcl,\
 		$(FLOW_DIR)/7_finish.log,$(LAYOUT_FATAL))
@@ -168,7 +171,7 @@ $(FLOW_DIR)/8_gds.stamp: $(FLOW_DIR)/7_finish.stamp FORCE
 # Each view is written in a session with only its own corner loaded.
 $(FLOW_DIR)/9_views.stamp: $(FLOW_DIR)/7_finish.stamp FORCE
 	$(call stage,$@,$< flow/settings.tcl flow/corners.tcl flow/views.tcl constraints/prach_func.sdc,\
-		USE_SLVT=$(USE_SLVT),\
+		USE_SLVT=$(USE_SLVT) CLK_PERIOD_PS=$(CLK_PERIOD_PS),\
 		DB_IN=$(FLOW_DIR)/7_finish.odb FLOW_DIR=$(FLOW_DIR) \
 		VIEW=lef CORNER=slow $(LAYOUT_RUN) flow/views.tcl && \
 		DB_IN=$(FLOW_DIR)/7_finish.odb FLOW_DIR=$(FLOW_DIR) \

@@ -1,7 +1,9 @@
 # Functional mode. Times in ps, loads in fF.
 
-# clocks
-create_clock -name clk -period 904 [get_ports clk]
+# clocks. The clk period is the speed grade's: 904 ps, or 813.8 ps for the
+# faster grade. Every other figure here is the same for both.
+set clk_period $::env(CLK_PERIOD_PS)
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name hclk -period 2000 [get_ports hclk]
 
 set_clock_uncertainty -setup 27 [get_clocks clk]
@@ -78,7 +80,7 @@ set_output_delay {*}$hclk_outside -min 0 [get_ports scan_out[7]]
 # rst_n is asynchronous: it only clears the compute side's synchronizers,
 # whose release is retimed on clk. We bound its wire to one clk period and
 # leave out the hold check, which has no meaning for an asynchronous pin.
-set_max_delay 904 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # clk and hclk are asynchronous. Every path between them ends in a
@@ -86,7 +88,8 @@ set_false_path -hold -from [get_ports rst_n]
 # request or acknowledge arrives, at least three clk edges (or two hclk
 # edges) after the launch. We bound every crossing to two clk periods, which
 # keeps held data settled before its qualifier acts, and drop the hold check.
-set_max_delay 1808 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set crossing_bound [expr {2 * $clk_period}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-set_max_delay 1808 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]

@@ -16,7 +16,7 @@ vt-report: $(ECO_REPORT_DIR)/vt_report.txt
 $(ECO_DIR)/eco.stamp: $(FLOW_DIR)/7_finish.stamp FORCE
 	@mkdir -p $(ECO_REPORT_DIR)
 	$(call stage,$@,$< $(ECO_INPUTS),\
-		USE_SLVT=$(USE_SLVT),\
+		USE_SLVT=$(USE_SLVT) CLK_PERIOD_PS=$(CLK_PERIOD_PS),\
 		DB_IN=$(FLOW_DIR)/7_finish.odb DB_OUT=$(ECO_DIR)/eco.odb FLOW_DIR=$(FLOW_DIR) ECO_DIR=$(ECO_DIR) \
 		$(LAYOUT_RUN) eco/recover.tcl,\
 		$(ECO_DIR)/eco.log,$(LAYOUT_FATAL))

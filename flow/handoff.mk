@@ -59,7 +59,7 @@ $(HANDOFF_WORK)/handoff_pin_order.stamp: $(HANDOFF_STAMPS) FORCE
 $(HANDOFF_WORK)/handoff_lef.stamp: $(HANDOFF_STAMPS) FORCE
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
 	$(call stage,$@,$(HANDOFF_STAMPS) flow/settings.tcl flow/corners.tcl flow/views.tcl,\
-		USE_SLVT=$(USE_SLVT) $(HANDOFF_SOURCE),\
+		USE_SLVT=$(USE_SLVT) CLK_PERIOD_PS=$(CLK_PERIOD_PS) $(HANDOFF_SOURCE),\
 		DB_IN=$(HANDOFF_DB) VIEW=lef CORNER=slow VIEW_OUT=$(HANDOFF_DIR)/prach.lef \
 		$(LAYOUT_RUN) flow/views.tcl,\
 		$(HANDOFF_WORK)/handoff_lef.log,$(LAYOUT_FATAL))
@@ -70,7 +70,7 @@ HANDOFF_CORNER_ff := fast
 
 $(HANDOFF_WORK)/handoff_lib_%.stamp: $(HANDOFF_WORK)/handoff_files.stamp FORCE
 	$(call stage,$@,$< flow/settings.tcl flow/corners.tcl flow/views.tcl constraints/prach_func.sdc,\
-		USE_SLVT=$(USE_SLVT) $(HANDOFF_SOURCE),\
+		USE_SLVT=$(USE_SLVT) CLK_PERIOD_PS=$(CLK_PERIOD_PS) $(HANDOFF_SOURCE),\
 		DB_IN=$(HANDOFF_DB) VIEW=lib CORNER=$(HANDOFF_CORNER_$*) SPEF_IN=$(HANDOFF_DIR)/prach_$*.spef \
 		VIEW_SDC=$(HANDOFF_WORK)/views_$*.sdc VIEW_OUT=$(HANDOFF_DIR)/prach_$*.lib \
 		$(LAYOUT_RUN) flow/views.tcl,\

@@ -35,6 +35,7 @@ model = ["tests/models/fakeregfile_64x64.v"]
 [[mode]]
 name = "func"
 sdc = ["constraints/prach_func.sdc"]
+vars = { CLK_PERIOD_PS = "904" }
 
 [[mode]]
 name = "shift"
