@@ -7,7 +7,8 @@ plan as first written, with its fix and the test or run that covers it. A
 second review of the plan added R-14 to R-17. Runs are the testbench runs
 (``+test=NAME``) and the flow's stages. The area recovery of release 1.1 was
 reviewed in the same way before its design work, which added R-18 to R-20,
-and so were the clock gates of release 1.2, which added R-21.
+and so were the clock gates of release 1.2, which added R-21, and the faster
+speed grade of release 1.3, which added R-22 to R-25.
 
 .. list-table::
    :header-rows: 1
@@ -214,6 +215,63 @@ and so were the clock gates of release 1.2, which added R-21.
      - ``prach_registers`` unit bench (each domain reset alone one edge after
        the request and after the acknowledge of a root write, a root read
        and a STATE read, then every root read back), ``fabric_reset``
+   * - R-22
+     - The plan judged every path at an ideal-clock placement. The report
+       output register's gate, enabled from ``m_axis_tready``, has +88.8 ps
+       at 904 ps in run R5 and about -1.4 ps at 813.8 ps, but an ideal-clock
+       placement overstates it by the gate's subtree insertion (58 to 210 ps
+       in R5), so the rule would keep a gate that fails after the tree. The
+       tree's balancing of the macros' clock pins moves slack between macro
+       inputs and outputs unseen. Release 1.2's hand-off model gives a
+       ``clk`` minimum period of 894.0 ps at SS, so a top level reading it
+       would reject the faster grade.
+     - high
+     - The trial at 813.8 ps is taken through the clock tree with propagated
+       clocks before paths are classed. Macro paths are judged from
+       sign-off's own slacks. The model's minimum period is explained
+       (R5's worst path takes 47 ps of reconvergence credit that a model
+       can't carry), and release 1.3's model gives at most 813.8 ps or the
+       integration notes state its pessimism.
+     - run T2 (endpoint table after the tree and after sign-off's
+       extraction), integration notes (Timing views)
+   * - R-23
+     - The pipeline rule put a register on every path with under about 10%
+       of the period to spare. On a one-cycle loop (the detector's running
+       peak with its tie rule, the spatial group accumulators) that gives
+       wrong peaks or halves the rate. One added cycle a tone between the
+       ingress and the spatial stage gives 17,931 cycles a repetition
+       against the specification's 17,792, and the testbench checks port
+       cycles exactly (``occasion_start`` acts at the end of the cycle after
+       its pulse).
+     - medium
+     - One-cycle loops and paths that set a port's cycle behavior are closed
+       by restructuring, repair or SLVT, never by a plain register. The
+       spatial stage stays at exactly 17,792 cycles.
+     - goal ``bench_spatial_cycles`` in every configuration, and the
+       testbench's cycle-exact port checks in every run
+   * - R-24
+     - Release 1.2's leakage goal, a third off the closure's standard-cell
+       leakage, was met in run V3 (27.2 to 17.4 uW) by spending about 40 ps
+       of closure slack. At 813.8 ps the closure has little to spend, and
+       once it holds more than about 2.2 uW of extra leakage (about 3,000
+       more LVT cells or 300 SLVT) the rule can't be met whatever the
+       recovery does.
+     - medium
+     - The closure is repaired to a stated margin that leaves the recovery
+       room. The goal is an absolute budget: at most 1.1874 mW at TT after
+       the recovery, run R5's figure before its recovery.
+     - goal ``leakage_power_mw`` in both recovery configurations
+   * - R-25
+     - Every testbench run takes ``+period_ns`` from the design file's first
+       clock (0.904), and the sign-off power check needs the workload's
+       ``clk`` within 1% of the constraints' period. The faster grade's
+       configurations would fail the power check, or with the design file
+       changed to 0.8138 the 904 ps ones would.
+     - medium
+     - The faster grade's configurations name a design file of their own
+       with ``clk`` at 0.8138 ns, so that their workload, power and IR drop
+       are read at 813.8 ps.
+     - ``power`` and ``ir`` checks of the four configurations
 
 The review also checked, by arithmetic from the plan and the kit's views, and
 found sound: the macro area (17,289 um2) inside a 390 x 130 um outline at 54%,
@@ -245,3 +303,19 @@ clock-pin power in the tone buffers and the report FIFO, and a goal of
 21.0 mW), no change to the drain, a net fall in cells with a slightly smaller
 outline at 54%, and the IR drop. These are arithmetic from the plan and the
 figures of run R4, not measured results of the change.
+
+The review of release 1.3 also found sound: 813.8 ps as ten times the
+carrier's rate, the port budgets at 813.8 ps (427 ps to the first ingress
+register, 377 ps from the last report register, 337 ps from
+``occasion_start``) and the loss of 90.2 ps on the clock-gating checks, the
+crossing bound, which holds because the compute side takes the held fields
+at the fourth ``clk`` edge after the request (at least 2,441 ps later), resets
+of one domain, backpressure and scan shift, which the change leaves alone in
+cycles, the drain's margin of 3,613 cycles, the power goal of 23.3 mW as the
+same energy a workload, the two-strap rule (an 8.36 um register file has a
+2.5 um window in each 5.4 um pitch), the specification's outline, which
+holds until the synthesized cell area passes about 10,390 um2 (7,517 um2 in
+release 1.2), and the specification's limits, which accept the 813.8 ps
+constraints while a ``period_ns`` goal binds the faster grade. These are
+arithmetic from the plan and release 1.2's records, not measured results of
+the change.
