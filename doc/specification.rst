@@ -153,6 +153,31 @@ row ``p`` from 0 to 3, then group ``g`` from 0 to 3, then ``m`` from 0 to 3, so
 beam ``16p + g + 4m`` (0, 4, 8, 12, 1, 5, ... 15, then 16, 20, ...). That is one
 beam every two cycles at ``SPATIAL_MACS = 4`` and one a cycle at 8.
 
+The unit's pipeline at ``SPATIAL_MACS = 4``, one register stage a row of the
+table, is laid out for 813.8 ps. Selects and coefficients come from
+registers loaded with the step counter's next value, so no stage starts
+from the counter's decode.
+
+==========================  ==================================================
+stage                       registers
+==========================  ==================================================
+select                      the four antennas of the next column, the row's
+                            fold select, the next coefficient's byte halves
+fold                        the column ring, turned by one column a cycle
+partial products            eight products of a ring entry and a coefficient
+                            half (16 x 8 or 16 x 9 bits)
+product of the step         their sums and differences, added at the byte
+                            boundary
+accumulate                  the four beams' sums of the group
+hold                        the finished sums, shifted out one beam at a time
+==========================  ==================================================
+
+The select stage reads the tone buffer a cycle earlier than the fold did in
+release 1.2. The buffer already shows the next tone in the cycle of a tone's
+last step, and shows the current tone until its row 3 is folded, so the
+reads see the same data. No stage was added, so the cycle counts of the
+spatial stage and of the drain are those of release 1.2.
+
 Accumulation
 ~~~~~~~~~~~~
 

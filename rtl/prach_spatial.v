@@ -121,9 +121,22 @@ module prach_spatial #(
 
     assign tone_release = release_q;
 
+    // The fold's selects drive over a thousand mux inputs, so they come
+    // from registers loaded with the count's next value rather than from
+    // the count itself.
+    wire [COUNT_BITS-1:0] count_next = (rst | flush) ? {COUNT_BITS{1'b0}} :
+                                       issue_valid ? issue_count + {{(COUNT_BITS - 1){1'b0}}, 1'b1} :
+                                       issue_count;
+
+    reg [1:0] fold_row_q;
+
+    always @(posedge clk) begin
+        fold_row_q <= count_next[STEP_BITS+3:STEP_BITS+2];
+    end
+
     // elevation fold of one column a lane: S = sum over e of x[e][c] W4^(e k),
     // k = (p - 2) mod 4, then E = sat(rnd(S, 2))
-    wire [1:0] fold_k  = {~issue_row[1], issue_row[0]};
+    wire [1:0] fold_k  = {~fold_row_q[1], fold_row_q[0]};
     wire [1:0] fold_m1 = fold_k;
     wire [1:0] fold_m2 = {fold_k[0], 1'b0};
     wire [1:0] fold_m3 = 2'd0 - fold_k;
@@ -155,20 +168,31 @@ module prach_spatial #(
     genvar l;
     generate
         for (l = 0; l < LANES; l = l + 1) begin : fold
-            wire [2:0] column;
+            wire [2:0] column_next;
 
             if (LANES == 1) begin : all_columns
-                assign column = issue_step;
+                assign column_next = count_next[STEP_BITS-1:0];
             end else begin : half_columns
                 localparam [0:0] HALF = l;
 
-                assign column = {HALF, issue_step};
+                assign column_next = {HALF, count_next[STEP_BITS-1:0]};
             end
 
-            wire [31:0] x0 = antenna[{2'd0, column}];
-            wire [31:0] x1 = antenna[{2'd1, column}];
-            wire [31:0] x2 = antenna[{2'd2, column}];
-            wire [31:0] x3 = antenna[{2'd3, column}];
+            // The column's four antennas are selected a cycle ahead, with
+            // the count's next value. The tone buffer already shows the
+            // next tone in the cycle of a tone's last step, and shows the
+            // current one until its row 3 is folded.
+            reg [31:0] x0;
+            reg [31:0] x1;
+            reg [31:0] x2;
+            reg [31:0] x3;
+
+            always @(posedge clk) begin
+                x0 <= antenna[{2'd0, column_next}];
+                x1 <= antenna[{2'd1, column_next}];
+                x2 <= antenna[{2'd2, column_next}];
+                x3 <= antenna[{2'd3, column_next}];
+            end
 
             wire [15:0] re0 = x0[15:0];
             wire [15:0] im0 = x0[31:16];
@@ -220,11 +244,12 @@ module prach_spatial #(
         end
     end
 
-    // Coefficient index of each lane. Lane l multiplies ring position
-    // l * STEPS, which holds column (l + g) * STEPS + step mod 8, with
-    // C((c (g - 8)) mod 16). We register the 4-bit index rather than the
-    // coefficient, so the multiplier sees one of nine constants.
-    wire [3:0] lane_k [0:LANES-1];
+    // Coefficient of each lane. Lane l multiplies ring position l * STEPS,
+    // which holds column (l + g) * STEPS + step mod 8, with
+    // C((c (g - 8)) mod 16). The coefficient's byte halves are registered,
+    // so that the products start from flops rather than from the table.
+    wire [15:0] lane_cr [0:LANES-1];
+    wire [15:0] lane_ci [0:LANES-1];
 
     generate
         for (l = 0; l < LANES; l = l + 1) begin : coefficient
@@ -238,13 +263,18 @@ module prach_spatial #(
                 assign lane_column = {1'b0, HALF ^ issue_group[0], issue_step};
             end
 
-            reg [3:0] k_q;
+            wire [3:0] k = lane_column * {2'd0, issue_group} + {lane_column[0], 3'd0};
+
+            reg [15:0] cr_q;
+            reg [15:0] ci_q;
 
             always @(posedge clk) begin
-                k_q <= lane_column * {2'd0, issue_group} + {lane_column[0], 3'd0};
+                cr_q <= coef_real(k);
+                ci_q <= coef_real(k + 4'd4);
             end
 
-            assign lane_k[l] = k_q;
+            assign lane_cr[l] = cr_q;
+            assign lane_ci[l] = ci_q;
         end
     endgenerate
 
@@ -281,8 +311,9 @@ module prach_spatial #(
     end
 
     // products: each 16x16 product is split at the coefficient's byte
-    // boundary, C = 256 hi + lo with lo unsigned, and the two halves of
-    // the real and imaginary parts are registered apart
+    // boundary, C = 256 hi + lo with lo unsigned, and the eight partial
+    // products are registered apart. Their sums and differences are taken
+    // after the registers, with the product of the step.
     wire [24:0] real_high [0:LANES-1];
     wire [24:0] real_low  [0:LANES-1];
     wire [24:0] imag_high [0:LANES-1];
@@ -293,35 +324,43 @@ module prach_spatial #(
             wire signed [15:0] x_real = ring[l * STEPS][15:0];
             wire signed [15:0] x_imag = ring[l * STEPS][31:16];
 
-            wire [15:0] cr = coef_real(lane_k[l]);
-            wire [15:0] ci = coef_real(lane_k[l] + 4'd4);
+            wire [15:0] cr = lane_cr[l];
+            wire [15:0] ci = lane_ci[l];
 
             wire signed [7:0] cr_high = cr[15:8];
             wire signed [8:0] cr_low  = {1'b0, cr[7:0]};
             wire signed [7:0] ci_high = ci[15:8];
             wire signed [8:0] ci_low  = {1'b0, ci[7:0]};
 
-            wire signed [24:0] rh = x_real * cr_high - x_imag * ci_high;
-            wire signed [24:0] rl = x_real * cr_low - x_imag * ci_low;
-            wire signed [24:0] ih = x_real * ci_high + x_imag * cr_high;
-            wire signed [24:0] il = x_real * ci_low + x_imag * cr_low;
-
-            reg [24:0] real_high_q;
-            reg [24:0] real_low_q;
-            reg [24:0] imag_high_q;
-            reg [24:0] imag_low_q;
+            reg signed [23:0] real_cr_high_q;
+            reg signed [23:0] imag_ci_high_q;
+            reg signed [24:0] real_cr_low_q;
+            reg signed [24:0] imag_ci_low_q;
+            reg signed [23:0] real_ci_high_q;
+            reg signed [23:0] imag_cr_high_q;
+            reg signed [24:0] real_ci_low_q;
+            reg signed [24:0] imag_cr_low_q;
 
             always @(posedge clk) begin
-                real_high_q <= rh;
-                real_low_q  <= rl;
-                imag_high_q <= ih;
-                imag_low_q  <= il;
+                real_cr_high_q <= x_real * cr_high;
+                imag_ci_high_q <= x_imag * ci_high;
+                real_cr_low_q  <= x_real * cr_low;
+                imag_ci_low_q  <= x_imag * ci_low;
+                real_ci_high_q <= x_real * ci_high;
+                imag_cr_high_q <= x_imag * cr_high;
+                real_ci_low_q  <= x_real * ci_low;
+                imag_cr_low_q  <= x_imag * cr_low;
             end
 
-            assign real_high[l] = real_high_q;
-            assign real_low[l]  = real_low_q;
-            assign imag_high[l] = imag_high_q;
-            assign imag_low[l]  = imag_low_q;
+            wire signed [24:0] rh = real_cr_high_q - imag_ci_high_q;
+            wire signed [24:0] rl = real_cr_low_q - imag_ci_low_q;
+            wire signed [24:0] ih = real_ci_high_q + imag_cr_high_q;
+            wire signed [24:0] il = real_ci_low_q + imag_cr_low_q;
+
+            assign real_high[l] = rh;
+            assign real_low[l]  = rl;
+            assign imag_high[l] = ih;
+            assign imag_low[l]  = il;
         end
     endgenerate
 
