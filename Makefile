@@ -5,8 +5,9 @@ SPATIAL_MACS ?= 4
 THREADS ?= 8
 USE_SLVT ?= 0
 
-# clk period of the speed grade in ps, which the functional constraints take
-CLK_PERIOD_PS ?= 904
+# clk period in ps that the layout is built against: the faster grade's.
+# The same layout signs off at 904 ps as well.
+CLK_PERIOD_PS ?= 813.8
 
 ifeq ($(FLOW_HOME),)
 $(error FLOW_HOME must name the flow folder that holds the ASAP7 platform)
@@ -43,7 +44,7 @@ include tools/flow.mk
 include eco/eco.mk
 include flow/handoff.mk
 
-.PHONY: all synth floorplan pdn scan place ci ci-flow equivalence early unit-tests \
+.PHONY: all synth floorplan pdn scan place ci ci-flow equivalence early early-fast signoff-ci-fast unit-tests \
 	check-floorplan check-floorplan-fails picture signoff-ci clean FORCE
 
 all: place
@@ -119,7 +120,7 @@ $(FLOW_DIR)/4_place.stamp: $(FLOW_DIR)/3_scan.stamp FORCE
 	@cat $(REPORT_DIR)/timing.txt
 
 # layout stages from the clock tree on, with both corners loaded
-.PHONY: cts route finish gds views picture-final signoff-full signoff-vt signoff pin-order
+.PHONY: cts route finish gds views picture-final signoff-full signoff-vt signoff-fast signoff-fast-vt signoff pin-order
 
 LAYOUT_CORNERS := flow/settings.tcl flow/corners.tcl flow/read_constraints.tcl constraints/prach_func.sdc \
 	flow/timing_report.tcl
@@ -193,20 +194,30 @@ signoff-full: $(FLOW_DIR)/8_gds.stamp
 signoff-vt: $(ECO_DIR)/gds.stamp
 	signoff run signoff/prach_vt.toml -j 6 -D build=$(BUILD) --out $(BUILD)/signoff-vt $(RECORD) $(RELEASE)
 
+# the same two layouts at the faster grade's 813.8 ps
+signoff-fast: $(FLOW_DIR)/8_gds.stamp
+	signoff run signoff/prach_fast.toml -j 6 -D build=$(BUILD) --out $(BUILD)/signoff-fast $(RECORD) $(RELEASE)
+
+signoff-fast-vt: $(ECO_DIR)/gds.stamp
+	signoff run signoff/prach_fast_vt.toml -j 6 -D build=$(BUILD) --out $(BUILD)/signoff-fast-vt $(RECORD) $(RELEASE)
+
 # pin order along each edge, for the neighbors
 pin-order: $(FLOW_DIR)/7_finish.stamp
 	python3 scripts/pin_order.py $(FLOW_DIR)/final.def --out $(FLOW_DIR)/pin_order.txt
 
 # The whole sign-off: the closure layout to GDS and views, its leakage
-# recovery and the hand-off views of that, the sign-off command on both,
-# and the project's own checks on both. Every part runs, and any failing
-# fails it. RELEASE=--release applies the release bars.
+# recovery and the hand-off views of that, the sign-off command on both
+# at both speed grades, and the project's own checks on both. Every part
+# runs, and any failing fails it. RELEASE=--release applies the release
+# bars.
 signoff: $(FLOW_DIR)/8_gds.stamp $(FLOW_DIR)/9_views.stamp pin-order $(ECO_DIR)/gds.stamp
 	@status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory vt-report || status=1; \
 	$(MAKE) --no-print-directory signoff-full || status=1; \
 	$(MAKE) --no-print-directory signoff-vt || status=1; \
+	$(MAKE) --no-print-directory signoff-fast || status=1; \
+	$(MAKE) --no-print-directory signoff-fast-vt || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory own-checks-vt || status=1; \
 	exit $$status
@@ -256,8 +267,15 @@ equivalence: $(FLOW_DIR)/4_place.stamp
 early: $(FLOW_DIR)/4_place.stamp
 	signoff run signoff/prach.toml -j $(THREADS) --early $(FLOW_DIR)/placed.def --out $(BUILD)/signoff-early
 
+early-fast: $(FLOW_DIR)/4_place.stamp
+	signoff run signoff/prach_fast.toml -j $(THREADS) --early $(FLOW_DIR)/placed.def --out $(BUILD)/signoff-early-fast
+
 signoff-ci:
 	signoff run signoff/prach.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-ci
+
+# the testbench again at the faster grade's period
+signoff-ci-fast:
+	signoff run signoff/prach_fast.toml -j $(THREADS) --only design,bench --out $(BUILD)/signoff-ci-fast
 
 # floorplan and scan targets on the placed layout
 CHECK_FLOORPLAN = python3 scripts/check_floorplan.py --settings flow/settings.tcl \
@@ -310,7 +328,7 @@ picture: $(FLOW_DIR)/4_place.stamp
 	@ls -l $(FLOW_DIR)/placed.png
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(BUILD)/signoff-early $(BROKEN_DIR) $(HANDOFF_DIR) $(HANDOFF_WORK)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(BUILD)/signoff-early $(BUILD)/signoff-early-fast $(BROKEN_DIR) $(HANDOFF_DIR) $(HANDOFF_WORK)
 
 FORCE:
 

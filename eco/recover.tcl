@@ -626,9 +626,11 @@ close $file
 # Cells left at LVT or SLVT by unit, with the worst setup path through
 # those that slack holds there
 set left {}
+set left_names {}
 dict for {name candidate} $candidates {
     if {![dict exists $swapped $name]} {
         dict lappend left [dict get $unit_cells $name] [list $name [cell_slack $name]]
+        dict set left_names $name 1
     }
 }
 set left_out {}
@@ -654,6 +656,31 @@ foreach unit [lsort -unique [concat [dict keys $left] [dict keys $left_out]]] {
     }
     puts $file [format "%-14s %6d %8d %8s  %s" $unit [llength $cells] \
         [expr {[dict exists $left_out $unit] ? [dict get $left_out $unit] : 0}] [ps $worst] $path]
+}
+close $file
+
+# Every cell left at LVT or SLVT, with what holds it: the worst setup
+# path through it, or the reason it was never a candidate
+set file [open $reports/lvt_cells.txt w]
+puts $file "# cell master unit slack_ps held_by"
+foreach name [lsort [concat [dict keys $left_names] [dict keys $excluded]]] {
+    set cell [get_cells $name]
+    set master [get_property [get_lib_cells -of_objects $cell] name]
+    if {[dict exists $excluded $name]} {
+        set reason [dict get $excluded $name]
+        if {$reason eq "clock"} {
+            set reason [expr {[get_property $cell is_sequential] ? "clock_sink" : "clock_network"}]
+        }
+        puts $file [format "%s %s %s - %s" $name $master [dict get $unit_cells $name] $reason]
+        continue
+    }
+    set slack [cell_slack $name]
+    set path "-"
+    set through [get_pins -of_objects $cell -filter "direction == output"]
+    foreach end [find_timing_paths -path_delay max -scenes $setup_scenes -group_path_count 1 -through $through] {
+        set path "[get_full_name [get_property $end startpoint]]->[get_full_name [get_property $end endpoint]]"
+    }
+    puts $file [format "%s %s %s %s %s" $name $master [dict get $unit_cells $name] [ps $slack] $path]
 }
 close $file
 

@@ -26,11 +26,12 @@ handoff: handoff-check $(HANDOFF_WORK)/handoff_pin_order.stamp $(HANDOFF_WORK)/h
 		row prach.v all "copy of $(abspath $(HANDOFF_NETLIST))"; \
 		row prach_ss.spef ss "copy of $(abspath $(HANDOFF_SPEF_DIR))/prach_slow.spef"; \
 		row prach_ff.spef ff "copy of $(abspath $(HANDOFF_SPEF_DIR))/prach_fast.spef"; \
-		row prach_func.sdc all "copy of constraints/prach_func.sdc"; \
+		row prach_func.sdc all "constraints/prach_func.sdc with the clk period of the 904 ps grade"; \
+		row prach_func_fast.sdc all "constraints/prach_func.sdc with the clk period of the 813.8 ps grade"; \
 		row prach_shift.sdc all "copy of constraints/prach_shift.sdc"; \
 		row prach.lef all "flow/views.tcl VIEW=lef on the database"; \
-		row prach_ss.lib ss "flow/views.tcl VIEW=lib CORNER=slow on the database and prach_ss.spef, func mode, no driving cells"; \
-		row prach_ff.lib ff "flow/views.tcl VIEW=lib CORNER=fast on the database and prach_ff.spef, func mode, no driving cells"; \
+		row prach_ss.lib ss "flow/views.tcl VIEW=lib CORNER=slow on the database and prach_ss.spef, func mode at $(CLK_PERIOD_PS) ps, no driving cells"; \
+		row prach_ff.lib ff "flow/views.tcl VIEW=lib CORNER=fast on the database and prach_ff.spef, func mode at $(CLK_PERIOD_PS) ps, no driving cells"; \
 		row pin_order.txt all "scripts/pin_order.py $(abspath $(HANDOFF_DEF))"; \
 		row vt_report.txt tt "copy of $(abspath $(HANDOFF_VT_REPORT))"; \
 	} > $(HANDOFF_WORK)/views.txt
@@ -46,7 +47,11 @@ $(HANDOFF_WORK)/handoff_files.stamp: $(HANDOFF_STAMPS) FORCE
 		cp $(HANDOFF_NETLIST) $(HANDOFF_DIR)/prach.v && \
 		cp $(HANDOFF_SPEF_DIR)/prach_slow.spef $(HANDOFF_DIR)/prach_ss.spef && \
 		cp $(HANDOFF_SPEF_DIR)/prach_fast.spef $(HANDOFF_DIR)/prach_ff.spef && \
-		cp constraints/prach_func.sdc constraints/prach_shift.sdc $(HANDOFF_DIR)/,\
+		sed 's/^set clk_period .*/set clk_period 904/' constraints/prach_func.sdc > $(HANDOFF_DIR)/prach_func.sdc && \
+		sed 's/^set clk_period .*/set clk_period 813.8/' constraints/prach_func.sdc > $(HANDOFF_DIR)/prach_func_fast.sdc && \
+		grep -q '^set clk_period 904$$' $(HANDOFF_DIR)/prach_func.sdc && \
+		grep -q '^set clk_period 813.8$$' $(HANDOFF_DIR)/prach_func_fast.sdc && \
+		cp constraints/prach_shift.sdc $(HANDOFF_DIR)/,\
 		$(HANDOFF_WORK)/handoff_files.log,^cp:)
 
 $(HANDOFF_WORK)/handoff_pin_order.stamp: $(HANDOFF_STAMPS) FORCE

@@ -29,9 +29,11 @@ step model-self-test python3 model/prach_model.py --self-test
 step cases-current python3 model/gen_cases.py --check
 step units make unit-tests
 step signoff-bench make signoff-ci
+step signoff-bench-fast make signoff-ci-fast
 step flow make ci-flow
 step equivalence make equivalence
 step early make early
+step early-fast make early-fast
 step floorplan make check-floorplan
 step xcheck make xcheck
 step xcheck-netlist make xcheck-netlist XCHECK_NETLIST=build/flow/placed.v

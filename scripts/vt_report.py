@@ -92,6 +92,23 @@ def main():
               "# dont_touch cells, and the worst path through those held, slack in ps"]
     lines += table(f"{args.reports}/lvt_left.txt")
 
+    # every cell left at LVT or SLVT, which must be exactly those of the netlist
+    listed = {}
+    for line in table(f"{args.reports}/lvt_cells.txt"):
+        fields = line.split()
+        if len(fields) != 5:
+            fail(f"lvt_cells.txt: unparsed line '{line}'")
+        listed[fields[0]] = fields
+    fast = {name for name, flavour in recovered.items() if flavour != "RVT"}
+    if set(listed) != fast:
+        fail(f"lvt_cells.txt lists {len(listed)} cells, the netlist has {len(fast)} at LVT or SLVT "
+             f"({len(set(listed) - fast)} listed but RVT, {len(fast - set(listed))} not listed)")
+    for flavour in ("SLVT", "LVT"):
+        names = sorted(name for name in fast if recovered[name] == flavour)
+        lines += ["", f"# every cell left at {flavour} ({len(names)}): cell, master, unit, "
+                  "slack in ps and the worst setup path through it, or what kept it out of the recovery"]
+        lines += [" ".join(listed[name]) for name in names]
+
     out = Path(args.out)
     out.parent.mkdir(parents=True, exist_ok=True)
     out.write_text("\n".join(lines) + "\n")
