@@ -389,10 +389,19 @@ figures are the sign-off command's drop maps of run V3 (release run) and
 of release 1.1's recovery rebuilt from its own checkout, with the vias
 counted in each DEF. By the strap positions (``VSS`` at 313.5, 318.9 and
 324.3 um, ``VDD`` 0.192 um east of each), a left edge from about 310.9 to
-313.4 um, or back at about 316.2 um, would put two straps of each rail over
-the files again. That was not tried, and the floorplan of release 1.2 is
-left as signed off. The top's drop up to the straps adds to
-the block's, so the top has 1.09% of the specification's 3% a rail left.
+313.3 um puts two straps of each rail wholly over the files' pins. At
+release 1.1's 316.224 um the second ``VDD`` strap overhangs the end of the
+pins and gets single-cut vias only. The top's drop up to the straps adds
+to the block's, so the top has 1.09% of the specification's 3% a rail left.
+
+Release 1.2 keeps its floorplan as signed off. After it, the floorplan
+script moves any macro with fewer than two M5 straps of each rail lying
+wholly over its M4 supply pins to the nearest position on its grid that
+has them, and the floorplan check fails a placed layout in which a macro
+has fewer. The register files then sit at x = 313.200 um, and at placement
+the 64 x 64 file's pins get 36 ``VDD`` and 38 ``VSS`` two-cut vias to M5,
+against 18 and 19 at 314.496 um. The routed drop of this floorplan has not
+been measured yet.
 
 Pins, resets and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

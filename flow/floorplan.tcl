@@ -125,6 +125,76 @@ proc place {inst x y orientation} {
     $inst setPlacementStatus FIRM
 }
 
+# The grid lays M5 straps in pairs a pitch apart from the core's west
+# edge, VSS centred on the offset and VDD a width and a spacing east of it.
+lassign $m5_strap strap_width strap_spacing strap_pitch strap_offset
+set core_box [$block getCoreArea]
+set core_west [expr {[$core_box xMin] / double($dbu)}]
+set core_east [expr {[$core_box xMax] / double($dbu)}]
+set first_strap [dict create \
+    VSS [expr {$core_west + $strap_offset}] \
+    VDD [expr {$core_west + $strap_offset + $strap_width + $strap_spacing}]]
+
+# A strap counts only where it lies wholly over the x span that all M4
+# pins of its net share. One that overhangs the pins' end gets vias of a
+# single cut only.
+proc supply_span {inst net orientation} {
+    set master [$inst getMaster]
+    set low -1e9
+    set high 1e9
+    foreach mpin [[$master findMTerm $net] getMPins] {
+        foreach box [$mpin getGeometry] {
+            if {[[$box getTechLayer] getName] eq "M4"} {
+                set low [expr {max($low, [$box xMin] / double($::dbu))}]
+                set high [expr {min($high, [$box xMax] / double($::dbu))}]
+            }
+        }
+    }
+    if {$low > $high} {
+        error "[$master getName] has no M4 pin of $net"
+    }
+    if {$orientation eq "MY"} {
+        set width [expr {[$master getWidth] / double($::dbu)}]
+        return [list [expr {$width - $high}] [expr {$width - $low}]]
+    }
+    list $low $high
+}
+
+proc straps_over {inst net orientation x} {
+    lassign [supply_span $inst $net $orientation] low high
+    set half [expr {$::strap_width / 2}]
+    set first [dict get $::first_strap $net]
+    set west [expr {ceil(($x + $low + $half - $first) / $::strap_pitch - 1e-6)}]
+    set east [expr {floor(($x + $high - $half - $first) / $::strap_pitch + 1e-6)}]
+    set last [expr {floor(($::core_east - $half - $first) / $::strap_pitch + 1e-6)}]
+    expr {max(0, int(min($east, $last) - max($west, 0)) + 1)}
+}
+
+# The x nearest to the one asked for, in steps and within the bounds,
+# that puts enough straps of each rail over every macro given
+proc on_straps {insts x orientation step low high} {
+    set reach [expr {int(ceil($::strap_pitch / $step)) + 1}]
+    for {set n 0} {$n <= $reach} {incr n} {
+        foreach sign {-1 1} {
+            set candidate [expr {round(($x + $sign * $n * $step) * $::dbu) / double($::dbu)}]
+            if {$candidate < $low - 1e-6 || $candidate > $high + 1e-6} {
+                continue
+            }
+            set counts {}
+            foreach inst $insts {
+                foreach net {VDD VSS} {
+                    lappend counts [straps_over $inst $net $orientation $candidate]
+                }
+            }
+            if {[tcl::mathfunc::min {*}$counts] >= $::macro_least_straps} {
+                return $candidate
+            }
+        }
+    }
+    error [format "no x from %.3f to %.3f puts %d M5 straps of each rail over %s" \
+        $low $high $::macro_least_straps [lmap inst $insts { $inst getName }]]
+}
+
 # zone widths from the cell area of their units
 foreach zone {A B C D} {
     set zone_members($zone) [zone_cells $zone]
@@ -135,35 +205,45 @@ set zone_b [snap [expr {max($zone_b_least, $zone_area(B) / ($die_height * $zone_
 
 # Zone C: banks flush with the south edge in mirrored pairs, each pair's
 # pins facing one channel. Bank 4 faces a channel of its own, which the
-# back of the root store closes.
+# back of the root store closes. A macro short of M5 straps moves east,
+# widening the channel west of it.
 set bank_width [lindex [size_of [lindex $banks 0]] 0]
 set bank_height [lindex [size_of [lindex $banks 0]] 1]
 set x [expr {$zone_a + $zone_b}]
 set channels {}
 foreach {first second} $banks {
+    set x [on_straps $first $x MY $site_width $x $die_width]
     place $first $x 0 MY
     set x [expr {$x + $bank_width}]
-    lappend channels [list $x [expr {$x + $channel_width}]]
+    set channel_west $x
     set x [expr {$x + $channel_width}]
     if {$second ne ""} {
+        set x [on_straps $second $x R0 $site_width $x $die_width]
         place $second $x 0 R0
+        lappend channels [list $channel_west $x]
         set x [expr {$x + $bank_width}]
     }
 }
-set zone_d [expr {$die_width - $x}]
 
 # Zone D: root store behind the last channel and peak store at the east
 # edge, pins facing the correlator and merge logic between them. The IFFT
-# delay lines stand stacked at the north edge in the middle.
+# delay lines stand stacked at the north edge near the middle, at least a
+# narrow gap from either store.
+set x [on_straps $root_store $x MY $site_width $x $die_width]
+lappend channels [list $channel_west $x]
+set zone_d [expr {$die_width - $x}]
 set root_width [lindex [size_of $root_store] 0]
 place $root_store $x 0 MY
 set root_end [expr {$x + $root_width}]
 set peak_x [snap [expr {$die_width - [lindex [size_of $peak_store] 0]}] $site_width]
+set peak_x [on_straps $peak_store $peak_x R0 $site_width $root_end $peak_x]
 place $peak_store $peak_x 0 R0
 
 set long_height [lindex [size_of $delay_long] 1]
 set short_height [lindex [size_of $delay_short] 1]
 set delay_x [snap [expr {($root_end + $peak_x) / 2.0}] $grid_x]
+set delay_x [on_straps [list $delay_long $delay_short] $delay_x R0 $grid_x \
+    [expr {$root_end + $narrow_gap}] [expr {$peak_x - $narrow_gap - [lindex [size_of $delay_long] 0]}]]
 set long_y [snap [expr {$die_height - $long_height}] 0.048]
 set short_y [snap [expr {$long_y - $short_height}] 0.048]
 place $delay_long $delay_x $long_y R0
@@ -325,7 +405,6 @@ proc centred_slots {count middle pitch offset track blocked} {
 
 # The north and south pins are on M5, like the VDD and VSS straps, so no
 # pin may sit under a strap pair.
-lassign $m5_strap strap_width strap_spacing strap_pitch strap_offset
 set strap_spans {}
 for {set x $strap_offset} {$x < $die_width} {set x [expr {$x + $strap_pitch}]} {
     lappend strap_spans [list [expr {$x - $strap_width / 2 - 0.15}] [expr {$x + 1.5 * $strap_width + $strap_spacing + 0.15}]]
@@ -437,8 +516,11 @@ foreach channel $channels {
 }
 foreach inst $macros {
     set box [$inst getBBox]
-    puts $report [format "macro %s %s %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] \
-        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] [$inst getOrient]]
+    set x [expr {[$box xMin] / double($dbu)}]
+    set orientation [$inst getOrient]
+    puts $report [format "macro %s %s %.3f %.3f %s straps VDD %d VSS %d" [$inst getName] \
+        [[$inst getMaster] getName] $x [expr {[$box yMin] / double($dbu)}] $orientation \
+        [straps_over $inst VDD $orientation $x] [straps_over $inst VSS $orientation $x]]
 }
 close $report
 

@@ -67,6 +67,9 @@ set m9_strap {1.600 2.000 21.60 2.000}
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
+# M5 straps of each rail that every macro's supply pins need at the least
+set macro_least_straps 2
+
 # scan
 set scan_chains 8
 set scan_clk_chains 7
