@@ -282,8 +282,15 @@ check-floorplan-fails: $(FLOW_DIR)/4_place.stamp
 		/^ *- s_axis_tdata\[[34]\] \+ NET/ { bit = ($$2 == "s_axis_tdata[3]") ? "s_axis_tdata[4]" : "s_axis_tdata[3]" } \
 		bit != "" && /(PLACED|FIXED)/ { sub(/\( -?[0-9]+ -?[0-9]+ \)/, at[bit]); bit = "" } { print }' \
 		$(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.def > $(BROKEN_DIR)/swapped_pins.def
+	@# Half the M5 strap pitch east leaves the 64 x 64 register file under one
+	@# strap of each rail, since its window for two is narrower than that.
+	@# The DEF's units are 1 nm.
+	@half_pitch=$$(awk '/^set m5_strap / { gsub(/[{}]/, ""); print $$5 * 500 }' flow/settings.tcl); \
+	awk -v shift=$$half_pitch '$$3 == "fakeregfile_64x64" && $$5 == "FIXED" { $$7 += shift } { print }' \
+		$(FLOW_DIR)/placed.def > $(BROKEN_DIR)/moved_file.def
+	@! cmp -s $(FLOW_DIR)/placed.def $(BROKEN_DIR)/moved_file.def || { echo "moved_file.def: no register file moved"; exit 1; }
 	@sed -E '/^0 5 /d' $(FLOW_DIR)/scan_chains.txt > $(BROKEN_DIR)/chains.txt
-	@for case in rotated:orientation moved_pin:pin-side swapped_pins:pin-order; do \
+	@for case in rotated:orientation moved_pin:pin-side swapped_pins:pin-order moved_file:straps; do \
 		name=$${case%%:*}; expect=$${case##*:}; \
 		if $(CHECK_FLOORPLAN) --def $(BROKEN_DIR)/$$name.def > $(BROKEN_DIR)/$$name.log 2>&1; then \
 			echo "$$name: the check passed a broken layout"; exit 1; fi; \

@@ -16,6 +16,8 @@ SUPPLY_TOP_LAYER = "M9"
 MACRO_COUNT = {"fakeram7_256x256": 5, "fakeram_256x128": 2,
                "fakeregfile_128x64": 1, "fakeregfile_64x64": 1}
 LEGAL_ORIENTATIONS = {"N", "FN"}
+STRAP_LAYER = "M5"
+MACRO_STRAPS = 2
 NORTH_PINS = "s_axis_"
 SOUTH_PINS = "m_axis_"
 
@@ -70,32 +72,76 @@ def read_pairs(path):
 def read_lef_sizes(folder):
     sizes = {}
     pin_x = {}
+    supply = {}
     for path in glob.glob(os.path.join(folder, "*.lef")):
         master = None
         pin = None
+        layer = None
         for line in open(path):
             words = line.split()
             if not words:
                 continue
             if words[0] == "MACRO":
                 master = words[1]
+                supply[master] = {"VDD": [], "VSS": []}
             elif words[0] == "SIZE" and master:
                 sizes[master] = (float(words[1]), float(words[3]))
             elif words[0] == "PIN" and master:
                 pin = words[1]
-            elif words[0] == "RECT" and pin and pin not in ("VDD", "VSS"):
+            elif words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] == "RECT" and pin in ("VDD", "VSS"):
+                if layer == "M4":
+                    supply[master][pin].append(tuple(float(w) for w in words[1:5]))
+            elif words[0] == "RECT" and pin:
                 pin_x.setdefault(master, []).append(float(words[1]))
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
-    return sizes, pin_x
+    return sizes, pin_x, supply
+
+
+SPECIAL_WIRE = re.compile(r"^(?:\+ (?:ROUTED|FIXED|COVER)|NEW) (\w+) (\d+)(?: \+ SHAPE (\w+))? (\(.*?)\s*;?$")
+SPECIAL_POINT = re.compile(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)")
+SPECIAL_OTHER = re.compile(r"^(- \S+( .*)?|\+ (USE|SOURCE|WEIGHT) \S+ ;?|;)$")
+
+
+def read_special_wire(line, net, design):
+    """One line of special wiring: its layer, and the straight pieces of its path."""
+    text = " ".join(line.split())
+    match = SPECIAL_WIRE.match(text)
+    if not match:
+        return bool(SPECIAL_OTHER.match(text))
+    layer, width, shape, path = match.groups()
+    design["special_layers"].add(layer)
+    points = []
+    rest = path
+    while rest:
+        point = SPECIAL_POINT.match(rest)
+        if point and "*" in point.groups() and not points:
+            return False
+        if point:
+            x = float(points[-1][0] if point.group(1) == "*" else point.group(1))
+            y = float(points[-1][1] if point.group(2) == "*" else point.group(2))
+            points.append((x, y))
+            rest = rest[point.end():].lstrip()
+        elif re.match(r"^[A-Za-z]\S*", rest) and points:
+            rest = re.sub(r"^\S+", "", rest).lstrip()
+        else:
+            return False
+    for (x0, y0), (x1, y1) in zip(points, points[1:]):
+        if x0 == x1:
+            design["straps"].append({"net": net, "layer": layer, "shape": shape, "x": x0,
+                                     "width": float(width), "y": (min(y0, y1), max(y0, y1))})
+    return True
 
 
 def read_def(path):
     design = {"components": {}, "pins": {}, "blockages": [], "rows": [], "nets": {},
-              "special_layers": set()}
+              "special_layers": set(), "straps": [], "special_unread": [], "special_sections": 0}
     section = None
     pin = None
     net_text = []
+    special_net = None
     for line in open(path):
         words = line.split()
         if not words:
@@ -109,6 +155,8 @@ def read_def(path):
             design["rows"].append((float(words[3]), float(words[4]), int(words[7]), float(words[11])))
         elif words[0] in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS", "SPECIALNETS"):
             section = words[0]
+            if section == "SPECIALNETS":
+                design["special_sections"] += 1
         elif words[0] == "END" and len(words) > 1 and words[1] == section:
             section = None
         elif section == "COMPONENTS" and words[0] == "-":
@@ -141,8 +189,10 @@ def read_def(path):
                 name = text.split()[1]
                 design["nets"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text)
         elif section == "SPECIALNETS":
-            for match in re.finditer(r"(?:ROUTED|NEW) (M\d+)", line):
-                design["special_layers"].add(match.group(1))
+            if words[0] == "-":
+                special_net = words[1]
+            if not read_special_wire(line, special_net, design):
+                design["special_unread"].append(line.strip())
     return design
 
 
@@ -177,7 +227,7 @@ def main():
     settings = read_settings(args.settings)
     plan = read_pairs(args.floorplan)
     counts = read_pairs(args.counts)
-    sizes, lef_pin_x = read_lef_sizes(args.lef_dir)
+    sizes, lef_pin_x, lef_supply = read_lef_sizes(args.lef_dir)
     design = read_def(args.def_file)
     dbu = design["dbu"]
     die = [v / dbu for v in design["die"]]
@@ -229,6 +279,8 @@ def main():
     banks = [m for m in macros.values() if m["master"] == "fakeram7_256x256"]
     report(all(abs(m["box"][1] - die[1]) < 1e-6 for m in banks), "banks",
            "beam-store banks flush with the south edge")
+
+    check_straps(design, macros, sizes, lef_supply)
 
     # keep-outs: pin channels, narrow gaps, nothing placed inside
     hard = [[v / dbu for v in b["box"]] for b in design["blockages"] if not b["soft"]]
@@ -361,6 +413,77 @@ def main():
 
     print("%d checks failed" % len(failures) if failures else "all checks passed")
     return 1 if failures else 0
+
+
+def placed_rects(macro, rects, size):
+    """A macro's pin rectangles where it is placed, or None for a quarter turn."""
+    if macro["orient"] not in ("N", "FN", "S", "FS"):
+        return None
+    x, y = macro["box"][:2]
+    width, height = size
+    placed = []
+    for x0, y0, x1, y1 in rects:
+        if macro["orient"] in ("FN", "S"):
+            x0, x1 = width - x1, width - x0
+        if macro["orient"] in ("FS", "S"):
+            y0, y1 = height - y1, height - y0
+        placed.append((x + x0, y + y0, x + x1, y + y1))
+    return placed
+
+
+def check_straps(design, macros, sizes, lef_supply):
+    """Every macro's M4 supply pins under enough M5 straps of each rail.
+
+    A strap counts when it lies wholly over the x span of every M4 pin of
+    its net and reaches all of them, so that each gets a full via array."""
+    dbu = design["dbu"]
+    faults = []
+    if not design["special_sections"]:
+        faults.append("the layout has no special wiring")
+    if design["special_unread"]:
+        faults.append("%d lines of special wiring not read, such as '%s'"
+                      % (len(design["special_unread"]), design["special_unread"][0]))
+    spans = {}
+    for strap in design["straps"]:
+        if strap["layer"] == STRAP_LAYER and strap["shape"] == "STRIPE":
+            key = (strap["net"], strap["x"] / dbu, strap["width"] / dbu)
+            spans.setdefault(key, []).append(tuple(v / dbu for v in strap["y"]))
+    for net in ("VDD", "VSS"):
+        if not any(key[0] == net for key in spans):
+            faults.append("no %s straps of %s" % (STRAP_LAYER, net))
+
+    def reaches(pieces, low, high):
+        for start, end in sorted(pieces):
+            if start > low + 1e-6:
+                return False
+            low = max(low, end)
+            if low >= high - 1e-6:
+                return True
+        return False
+
+    for name, macro in sorted(macros.items()):
+        counts = {}
+        for net in ("VDD", "VSS"):
+            rects = placed_rects(macro, lef_supply.get(macro["master"], {}).get(net, []), sizes[macro["master"]])
+            if rects is None:
+                faults.append("%s is turned, its straps are not counted" % name)
+                break
+            if not rects:
+                faults.append("%s has no M4 pins of %s" % (name, net))
+                break
+            counts[net] = sum(1 for (strap_net, x, width), pieces in spans.items()
+                              if strap_net == net
+                              and all(r[0] <= x - width / 2 + 1e-6 and x + width / 2 <= r[2] + 1e-6
+                                      and reaches(pieces, r[1], r[3]) for r in rects))
+        if len(counts) < 2:
+            continue
+        print("INFO straps: %s at x %.3f, %d of VDD and %d of VSS"
+              % (name, macro["box"][0], counts["VDD"], counts["VSS"]))
+        if min(counts.values()) < MACRO_STRAPS:
+            faults.append("%s at x %.3f under %d of VDD and %d of VSS"
+                          % (name, macro["box"][0], counts["VDD"], counts["VSS"]))
+    report(not faults, "straps", "; ".join(faults) if faults else
+           "every macro's supply pins under %d or more %s straps of each rail" % (MACRO_STRAPS, STRAP_LAYER))
 
 
 def check_chains(args, design):
