@@ -302,6 +302,14 @@ def main():
     args = parser.parse_args()
     netlist = args.netlist or args.run / "layout" / "final.v"
 
+    # the clocks of the run, which the bank table's rates follow
+    report = args.run / "report.json"
+    if report.exists():
+        figures = json.loads(report.read_text()).get("figures", {})
+        for port in CLOCK_MHZ:
+            if f"period_{port}_ns" in figures:
+                CLOCK_MHZ[port] = 1e3 / figures[f"period_{port}_ns"]
+
     cells = read_netlist(netlist)
     design = Design(cells, read_activity(args.run / "activity" / "activity.tcl"))
     with open(args.run / "power" / "instances.tsv") as tsv:
