@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``prach`` is a flat hard block of 371.520 x 123.660 um in ASAP7 that sits in the
+``prach`` is a flat hard block of 372.816 x 124.200 um in ASAP7 that sits in the
 strip between the uplink front end (north) and the fronthaul packetizer
 (south). This page gives what chip integration needs beyond the interface
 document: the outline and pin sides, clocks and resets, the power grid, and
@@ -12,20 +12,22 @@ Outline and zones
 -----------------
 
 The die is sized from the synthesized cell area plus the macro area at 54%
-utilization with a 3:1 outline. For release 1.2, whose registers load
-through clock gates instead of hold muxes, that gives
+utilization with a 3:1 outline. For release 1.3, whose netlist is
+synthesized for 813.8 ps with the spatial unit's new select and product
+registers, that gives
 
 .. code-block:: none
 
-   cells   7,517 um2 (synthesis, SPATIAL_MACS = 4)
+   cells   7,716 um2 (synthesis at 813.8 ps, SPATIAL_MACS = 4)
    macros  17,289 um2 (5 x 2,793 + 2 x 1,404 + 281 + 234, from the LEF views)
-   core    (7,517 + 17,289) / 0.54 = 45,937 um2
-   height  sqrt(45,937 / 3) = 123.7 um, in pairs of rows (0.540 um): 123.660 um
-   width   45,937 / 123.660 = 371.5 um, in steps of 0.432 um: 371.520 um
+   core    (7,716 + 17,289) / 0.54 = 46,305 um2
+   height  sqrt(46,305 / 3) = 124.2 um, in pairs of rows (0.540 um): 124.200 um
+   width   46,305 / 124.200 = 372.8 um, in steps of 0.432 um: 372.816 um
 
-The outline is fixed at 371.520 x 123.660 um (45,942 um2, 3.00:1). Release
-1.1 was sized the same way from its own netlist (8,119 um2 of cells) at
-375.408 x 125.280 um, and release 1.0 (10,382 um2) at 392.256 x 130.680 um.
+The outline is fixed at 372.816 x 124.200 um (46,304 um2, 3.00:1). Release
+1.2 was sized the same way from its own netlist (7,517 um2 of cells) at
+371.520 x 123.660 um, release 1.1 (8,119 um2) at 375.408 x 125.280 um, and
+release 1.0 (10,382 um2) at 392.256 x 130.680 um.
 The floorplan script takes the outline as given and
 stops if the netlist no longer fills it at 54%, the floorplan check holds the
 die to it, and the sign-off configuration holds it as a goal of its own,

@@ -688,9 +688,9 @@ Floorplan
 
 The outline is a 3:1 strip between the front end (north) and the fronthaul
 packetizer (south), at 54% starting utilization. For the netlist of release
-1.2, with clock gates at the register enables, that is 371.520 x 123.660 um,
-and the outline stays fixed at that size from then on (release 1.1 had
-375.408 x 125.280 um and release 1.0 392.256 x 130.680 um). The ingress pins lie on the
+1.3, synthesized for 813.8 ps, that is 372.816 x 124.200 um, and the outline
+stays fixed at that size from then on (release 1.2 had 371.520 x 123.660 um,
+release 1.1 375.408 x 125.280 um and release 1.0 392.256 x 130.680 um). The ingress pins lie on the
 north edge over the spatial zone, the report pins on the south edge under
 zone D, and the control, strobe, clock, reset and scan pins on the west edge.
 Signals route on M1 to M7. M8 and M9 carry only the power mesh, which is fed

@@ -1,12 +1,12 @@
 # Layout settings of prach, by stage
 
-# Floorplan. The outline is fixed for release 1.2: 54% starting
+# Floorplan. The outline is fixed for release 1.3: 54% starting
 # utilization of its netlist in a 3:1 strip, on pairs of rows and on the
 # 0.432 um grid where the sites meet the M5 tracks.
 set core_utilization 0.54
 set aspect_ratio 3.0
-set die_width 371.520
-set die_height 123.660
+set die_width 372.816
+set die_height 124.200
 set row_height 0.270
 set site_width 0.054
 set macro_halo 2.0

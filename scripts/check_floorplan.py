@@ -9,7 +9,7 @@ import sys
 # targets of the specification
 ASPECT_RATIO = 3.0
 START_UTILIZATION = 0.54
-DIE_UM = (371.520, 123.660)
+DIE_UM = (372.816, 124.200)
 NARROW_GAP_UM = 14.0
 SIGNAL_TOP_LAYER = "M7"
 SUPPLY_TOP_LAYER = "M9"

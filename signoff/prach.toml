@@ -108,18 +108,17 @@ scheme = "qualified"
 from = ["u_registers.u_compute.read_data_q"]
 reason = "held on clk until the request falls; the bus side takes it once the synchronized acknowledge arrives"
 
-# Outline of release 1.2: 54% starting utilization of the netlist with
-# clock gates at the register enables, in a 3:1 strip, fixed at
-# 371.520 x 123.660 um.
+# Outline of release 1.3: 54% starting utilization of the netlist
+# synthesized for 813.8 ps, in a 3:1 strip, fixed at 372.816 x 124.200 um.
 [[goal]]
 figure = "die_width_um"
-min = 371.519
-max = 371.521
+min = 372.815
+max = 372.817
 
 [[goal]]
 figure = "die_height_um"
-min = 123.659
-max = 123.661
+min = 124.199
+max = 124.201
 
 # Standard cells' part of the workload power. Release 1.1's closure (run R4)
 # read 26.56 mW; the clock gates at the register enables must bring it to
