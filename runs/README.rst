@@ -43,7 +43,10 @@ with four further DRC draws on V3's layout.
 
 The trials behind each change of release 1.1 (X0 to X4 on the release 1.0
 RTL, and the full-rate value of the sizing parameter) are in P4's record,
-and trial T1 of release 1.2 (the scan enable's slew) is in R5's.
+and trial T1 of release 1.2 (the scan enable's slew) is in R5's. Release
+1.3 has two trials of its own with records: T2 (release 1.2 at 813.8 ps,
+the endpoint table that chose the fixes) and T3 (pipeline stages in the
+correlator and the detector, left out).
 
 Runs that judge one part of a layout rather than build one have a record
 but no row: ``ir1`` compares the flow's static drop analysis with sign-off's
