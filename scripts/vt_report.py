@@ -103,6 +103,7 @@ def main():
     if set(listed) != fast:
         fail(f"lvt_cells.txt lists {len(listed)} cells, the netlist has {len(fast)} at LVT or SLVT "
              f"({len(set(listed) - fast)} listed but RVT, {len(fast - set(listed))} not listed)")
+    summary = len(lines)
     for flavour in ("SLVT", "LVT"):
         names = sorted(name for name in fast if recovered[name] == flavour)
         lines += ["", f"# every cell left at {flavour} ({len(names)}): cell, master, unit, "
@@ -112,7 +113,8 @@ def main():
     out = Path(args.out)
     out.parent.mkdir(parents=True, exist_ok=True)
     out.write_text("\n".join(lines) + "\n")
-    print("\n".join(lines))
+    print("\n".join(lines[:summary]))
+    print(f"\n{len(fast)} cells left at LVT or SLVT, each listed in {out}")
 
 
 if __name__ == "__main__":
