@@ -193,6 +193,12 @@ signoff-full: $(FLOW_DIR)/8_gds.stamp
 signoff-vt: $(ECO_DIR)/gds.stamp
 	signoff run signoff/prach_vt.toml -j 6 -D build=$(BUILD) --out $(BUILD)/signoff-vt $(RECORD) $(RELEASE)
 
+# hold-repair cells of the final layout by the pin class they feed, beside
+# the layouts named in HOLD_AGAINST (netlists or DEFs of earlier runs)
+.PHONY: hold-cells
+hold-cells: $(FLOW_DIR)/7_finish.stamp
+	@python3 scripts/hold_cells.py --macros "$(MACROS)" $(HOLD_AGAINST) $(FLOW_DIR)/final.v
+
 # pin order along each edge, for the neighbors
 pin-order: $(FLOW_DIR)/7_finish.stamp
 	python3 scripts/pin_order.py $(FLOW_DIR)/final.def --out $(FLOW_DIR)/pin_order.txt
