@@ -96,6 +96,11 @@ set clock_max_skew 30
 set clock_max_slew 60
 set hold_margin 5
 
+# Each macro's clock leads the registers that write into it by about the
+# 50 ps of hold that its view asks, at the fast corner, within a tolerance.
+set macro_clock_lead 50
+set macro_clock_tolerance 5
+
 # global and detailed route
 set route_adjustment 0.25
 set route_time_limit 1800
