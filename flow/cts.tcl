@@ -53,6 +53,97 @@ proc worst_slack {args} {
     format %.1f [get_property [lindex $paths 0] slack]
 }
 
+# registers of every clock gate's subtree
+set gated {}
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    set master [$inst getMaster]
+    if {$clock eq "NULL" || [$master isBlock] || [string match ICG* [$master getName]]
+        || [$clock getNet] eq "NULL"} {
+        continue
+    }
+    set gate [$block findInst [gate_of [$clock getNet]]]
+    if {$gate ne "NULL"} {
+        dict lappend gated $gate [$inst getName]
+    }
+}
+
+# Endpoints on paths out of and into a set of registers, from and to
+# registers and ports outside it, that lie within the hold window at the
+# fast corner: their count, and how far they fall short of it, summed.
+proc hold_window {registers window} {
+    set cells [get_cells $registers]
+    set inside {}
+    foreach cell $cells {
+        dict set inside [get_full_name $cell] 1
+    }
+    set count 0
+    set shortfall 0.0
+    foreach {direction other} {-from endpoint -to startpoint} {
+        foreach path [find_timing_paths -path_delay min $direction $cells -scene fast \
+            -slack_max $window -group_path_count 100000 -endpoint_path_count 1] {
+            set pin [get_property $path $other]
+            if {[get_property $pin is_port] || ![dict exists $inside [get_full_name [get_cells -of_objects $pin]]]} {
+                incr count
+                set shortfall [expr {$shortfall + $window - [get_property $path slack]}]
+            }
+        }
+    }
+    list $count $shortfall
+}
+
+# A gated bank that writes into registers clocked later by the tree, or
+# behind another gate with little common path, needs a hold cell on
+# nearly every bit of the transfer. A subtree with ten or more endpoints
+# within the hold window around it gets a buffer after its gate, which
+# moves all of its registers later, and then a second one the same way. A
+# buffer stays where it takes a fifth of those endpoints (and ten at
+# least) out of the window or cuts their shortfall by a fifth, and the
+# paths out keep twice the window of setup.
+set lag_master [[ord::get_db] findMaster $clock_lag_buffer]
+set lagged 0
+dict for {gate registers} $gated {
+    for {set step 0} {$step < 2} {incr step} {
+        lassign [hold_window $registers $clock_lag_window] count shortfall
+        if {$count < 10} {
+            break
+        }
+        set output [$gate findITerm GCLK]
+        set gate_net [$output getNet]
+        set name [string map {. _ \\ {} [ _ ] _} [$gate getName]]_lag$step
+        set buffer [odb::dbInst_create $block $lag_master $name]
+        $buffer setLocation {*}[$gate getLocation]
+        $buffer setPlacementStatus PLACED
+        set lag_net [odb::dbNet_create $block $name]
+        $lag_net setSigType CLOCK
+        $output disconnect
+        $output connect $lag_net
+        [$buffer findITerm A] connect $lag_net
+        [$buffer findITerm Y] connect $gate_net
+        estimate_parasitics -placement
+        lassign [hold_window $registers $clock_lag_window] count_after shortfall_after
+        set setup [worst_slack -path_delay max -from [get_cells $registers] -scene slow]
+        set fewer [expr {$count_after <= $count - max(10, $count / 5)}]
+        set shorter [expr {$shortfall_after <= 0.8 * $shortfall}]
+        if {($fewer || $shorter) && ($setup eq "-" || $setup >= 2 * $clock_lag_window)} {
+            puts [format "%s: buffer %d, %d endpoints in the hold window before, %d after,\
+                shortfall %.0f ps before, %.0f after, setup out %s" [$gate getName] [expr {$step + 1}] \
+                $count $count_after $shortfall $shortfall_after $setup]
+            incr lagged
+            continue
+        }
+        [$buffer findITerm Y] disconnect
+        [$buffer findITerm A] disconnect
+        $output disconnect
+        $output connect $gate_net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $lag_net
+        estimate_parasitics -placement
+        break
+    }
+}
+puts "lag buffers after clock gates: $lagged"
+
 # Each macro clock pin gets a buffer of its own, hung on a net of its
 # macro's tree (never below another clock gate) whose clock arrives
 # macro_clock_lead ahead of the earliest register that writes into the

@@ -101,6 +101,11 @@ set hold_margin 5
 set macro_clock_lead 50
 set macro_clock_tolerance 5
 
+# A gated subtree with ten or more transfers within this hold window of
+# slack at the fast corner takes up to two such buffers after its gate.
+set clock_lag_buffer BUFx4_ASAP7_75t_L
+set clock_lag_window 20
+
 # global and detailed route
 set route_adjustment 0.25
 set route_time_limit 1800
