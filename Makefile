@@ -40,6 +40,9 @@ LIBERTY := $(foreach vt,RVT LVT SLVT,\
 
 export THREADS USE_SLVT CLK_PERIOD_PS PLATFORM_DIR REPORT_DIR
 
+# the included files' first targets must not become the default
+.DEFAULT_GOAL := all
+
 include tools/flow.mk
 include eco/eco.mk
 include flow/handoff.mk
@@ -200,6 +203,12 @@ signoff-fast: $(FLOW_DIR)/8_gds.stamp
 
 signoff-fast-vt: $(ECO_DIR)/gds.stamp
 	signoff run signoff/prach_fast_vt.toml -j 6 -D build=$(BUILD) --out $(BUILD)/signoff-fast-vt $(RECORD) $(RELEASE)
+
+# hold-repair cells of the final layout by the pin class they feed, beside
+# the layouts named in HOLD_AGAINST (netlists or DEFs of earlier runs)
+.PHONY: hold-cells
+hold-cells: $(FLOW_DIR)/7_finish.stamp
+	@python3 scripts/hold_cells.py --macros "$(MACROS)" $(HOLD_AGAINST) $(FLOW_DIR)/final.v
 
 # pin order along each edge, for the neighbors
 pin-order: $(FLOW_DIR)/7_finish.stamp
