@@ -5,8 +5,9 @@ source flow/read_constraints.tcl
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer $clock_wire_layer
 
-# Setup is timed with scan_en held low, as in the functional mode, and
-# only hold repair sets it free, for the shift paths (see the clock tree).
+# Setup and hold are timed with scan_en held low, as in the functional
+# mode. The shift paths got their hold repair at the clock tree with the
+# enable free, and sign-off's shift mode checks them.
 set_case_analysis 0 [get_ports scan_en]
 
 set reports $::env(REPORT_DIR)
@@ -19,14 +20,11 @@ estimate_parasitics -global_routing
 set timing_report_file $reports/timing_global_route.txt
 source flow/timing_report.tcl
 
-# repair on the global routes
+# Setup repair on the global routes. Hold waits for the extracted wires:
+# at global route the clock nets' estimates put 235 endpoints under hold
+# at FF that the routed layout meets, and hold repair there took about
+# 1,500 buffers where 500 serve after detailed routing (run R6).
 global_route -start_incremental
-repair_timing -setup
-unset_case_analysis [get_ports scan_en]
-unset_dont_use $delay_cells
-repair_timing -hold -hold_margin $hold_margin
-set_dont_use $delay_cells
-set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 
 # The repairs run with scan_en held low, and a constant net has no slew,
@@ -74,7 +72,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-# detailed route, then repair on extracted wires, which routes again
+# detailed route, then setup and hold repair on extracted wires, which
+# routes again
 detailed_route -output_drc $reports/route_drc.rpt -droute_time_limit $route_time_limit
 repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $hold_margin \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules -exact -allow_connection_faults] \
