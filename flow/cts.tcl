@@ -114,7 +114,8 @@ dict for {gate registers} $gated {
         set buffer [odb::dbInst_create $block $lag_master $name]
         $buffer setLocation {*}[$gate getLocation]
         $buffer setPlacementStatus PLACED
-        set lag_net [odb::dbNet_create $block $name]
+        # A net named as its buffer would clash with it in the netlist.
+        set lag_net [odb::dbNet_create $block ${name}_clock]
         $lag_net setSigType CLOCK
         $output disconnect
         $output connect $lag_net
