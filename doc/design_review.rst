@@ -233,7 +233,8 @@ speed grade of release 1.3, which added R-22 to R-25.
        can't carry), and release 1.3's model gives at most 813.8 ps or the
        integration notes state its pessimism.
      - run T2 (endpoint table after the tree and after sign-off's
-       extraction), integration notes (Timing views)
+       extraction), the hand-off model of run V4 and the integration
+       notes (*Timing at the top*)
    * - R-23
      - The pipeline rule put a register on every path with under about 10%
        of the period to spare. On a one-cycle loop (the detector's running

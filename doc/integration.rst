@@ -125,6 +125,39 @@ In scan shift both clocks run at 100 MHz with ``scan_en`` high. Chains 0 to 6
 shift on ``clk`` and chain 7 on ``hclk``. Every ASAP7 scan flip-flop has only
 an inverted output, so each chain inverts at every stage.
 
+Speed grades
+~~~~~~~~~~~~
+
+One layout serves two grades of ``clk``: 1,228.8 MHz (813.8 ps), which it is
+built against, and 1,105.92 MHz (904 ps). Everything else is the same in
+both: ``hclk``, the shift mode, the uncertainty and derates, and the port
+delays, which are the neighbors' own times in ns. The functional
+constraints take the ``clk`` period from ``CLK_PERIOD_PS`` (813.8 in the
+build), and the reset and crossing bounds follow it. Four sign-off
+configurations judge the two layouts at both grades:
+
+==============================  ========  ====================  ========
+configuration                   ``clk``   design file           layout
+==============================  ========  ====================  ========
+``signoff/prach.toml``          904 ps    ``design.json``       closure
+``signoff/prach_vt.toml``       904 ps    ``design.json``       recovery
+``signoff/prach_fast.toml``     813.8 ps  ``design_fast.json``  closure
+``signoff/prach_fast_vt.toml``  813.8 ps  ``design_fast.json``  recovery
+==============================  ========  ====================  ========
+
+The testbench takes its period from the design file's first clock, and the
+power check needs the workload at the constraints' period, so the faster
+grade has a design file of its own. Its power and static drop are read at
+813.8 ps. The hand-off carries the functional constraints of each grade
+(``prach_func.sdc`` at 904 ps and ``prach_func_fast.sdc`` at 813.8 ps).
+
+At 813.8 ps a port keeps the neighbor's delay and loses 90.2 ps of the
+period, so the ingress has 427 ps to its first register, the reports
+377 ps from their last register and ``occasion_start`` 337 ps. The report
+output register's gate is enabled from ``m_axis_tready`` in the same cycle,
+and it was kept because its check holds margin at 813.8 ps after the tree
+(+27.1 ps at SS in run T2).
+
 Size
 ----
 
@@ -203,6 +236,31 @@ use the kit's delay cells. On R3's placement the stage's hold cells went
 from 1,488 to 1,096 with the delay cells and to 585 with the new chains, at
 the same FF hold slack (+6.9 and +7.8 ps). The hold margin was not changed.
 
+Release 1.2 doubled the hold cells to 2,458 (run R5), and the faster grade
+made it 3,077 (trial T2). Four changes of release 1.3 take them to 772 in
+run R6, with the same hold margin:
+
+- Each macro's clock buffer hangs on a tap of the tree that leads the
+  registers writing into the macro, found from the fan-in of the macro's
+  inputs, by about 50 ps at FF (30 to 59 ps in R6, 66 to 103 ps at SS). The
+  macro's hold need is then met by the clock, and its read data, which is
+  registered beside it, gains the same time. Macro inputs took 841 hold
+  cells in R5 and take none.
+- The scan chains are stitched again after the tree, by clock gate and then
+  by leaf in the order of a walk down the gate's subtree. Each chain keeps
+  its flip-flops. In R6 240 chain steps cross between gated subtrees,
+  against 5,184 when stitched by location.
+- A gated bank whose transfers crowd a 20 ps hold window at FF gets a
+  buffer after its clock gate, kept only if it clears the window and leaves
+  40 ps of setup out of the bank (26 in R6).
+- Hold is repaired after detailed routing on extracted wires, not on the
+  global routes, where the clock nets' estimates put 235 endpoints under
+  hold at FF that the routed layout meets.
+
+The lag buffers spread the registers' clock arrivals on purpose (62.9 ps at
+SS in the flow's report, 41.7 ps at FF), while the port registers stay
+within -9.3 and +13.8 ps of the mean at SS.
+
 The remaining distance to 50,000 lies mostly in units that came out larger
 than the plan's estimates: the correlator (18,955 cells after synthesis
 against 14,000, four complex multipliers), the detector (6,910 against
@@ -249,20 +307,30 @@ flow than at sign-off. The band covers that spread with room to spare on
 setup, and the hold band stays well above the 0.3 ps seen, although a slower
 cell can only add to a path's hold slack.
 
-The leakage goal of the recovered layout is derived from the closure run
-R5, whose 1.1874 mW at TT is 1.1601 mW for the nine macros' views and
-27.2 uW for the standard cells. The macros' part is beyond the recovery, so
-the goal asks it to take at least a third off the cells' part, which is at
-most 1.178 mW in all (rounded down from 1.1783 mW). Release 1.1 derived
-1.176 mW the same way from run R4 (22.5 uW of cells), and release 1.0
-1.186 mW from run R3 (38.4 uW). The cells' part rose in release 1.2 because
-the gated subtrees add about 500 clock buffers, which stay LVT with the rest
-of the tree.
+Release 1.2 derived its leakage goal from its closure (run R5): a third off
+the standard cells' 27.2 uW, 1.178 mW in all with the nine macros' 1.1601 mW,
+met in run V3 by spending about 40 ps of closure slack. A closure at
+813.8 ps has little slack to spend, so release 1.3 holds an absolute budget
+instead (design review R-24): at most 1.1874 mW at TT after the recovery,
+R5's figure before its recovery, in both recovery configurations. The
+faster grade then leaks no more than release 1.2's closure did.
 
-Both configurations also hold the standard cells' part of the workload
-power (``power_mw - macro_power_mw``) to 21.0 mW as a goal of their own.
-Release 1.1's closure (run R4) read 26.56 mW, and the clock gates at the
-register enables of release 1.2 bring it to 18.66 mW (run R5).
+The closure is repaired to a setup margin that leaves the recovery room.
+The flow repairs setup at SS to +5 ps after routing (``routed_setup_margin``)
+with LVT and RVT cells, and sign-off reads the closure 6 to 10 ps better
+than the flow (runs T2 and R5). The recovery then swaps a cell only while
+its paths keep 10 ps in the flow's own timing, which sign-off reads as
+about +16 ps or more. A larger closure margin would only put more LVT cells
+on the near-critical paths, which the recovery must then leave, so the
+margin is kept at what sign-off needs. SLVT, which the specification allows
+on up to 35% of the instances, is not used, since the closure meets
+813.8 ps without it.
+
+All four configurations hold the standard cells' part of the workload power
+(``power_mw - macro_power_mw``) as a goal: at most 21.0 mW at 904 ps, and at
+most 23.3 mW at 813.8 ps, the same energy over the shorter workload.
+Release 1.1's closure (run R4) read 26.56 mW at 904 ps, and the clock gates
+of release 1.2 brought it to 18.66 mW (run R5).
 
 Hand-off views
 --------------
@@ -275,31 +343,34 @@ same folder lists every file with its corner, its sha256 and where it came
 from, and starts with the sha256 of the database. SS is the slow corner
 (0.63 V, 100 C) and FF the fast one (0.77 V, 0 C).
 
-===================  ======  ================================================
-file                 corner  how it is made
-===================  ======  ================================================
-``prach.gds``        all     the final DEF merged with the kit's cell
-                             layouts. The nine macros stay empty cells, which
-                             the top's merge must fill
-``prach.v``          all     the routed netlist, without tap, filler and decap
-                             cells
-``prach_ss.spef``    SS      extraction of the routed database
-``prach_ff.spef``    FF      the same extraction, since the kit has one set
-                             of rules
-``prach_func.sdc``   all     the functional constraints, copied as they are
-``prach_shift.sdc``  all     the scan shift constraints, copied as they are
-``prach.lef``        all     abstract with the signal pins, the supply pins on
-                             M9 and obstructions over M1 to M9
-``prach_ss.lib``     SS      timing model of the functional mode, written
-                             with only the SS libraries loaded and the SS
-                             SPEF read
-``prach_ff.lib``     FF      the same at FF
-``pin_order.txt``    all     signal pins by edge, in order along the edge,
-                             from the final DEF
-``vt_report.txt``    TT      Vt shares of the block and of each unit,
-                             leakage before and after the recovery, and the
-                             cells left at LVT with the path that holds them
-===================  ======  ================================================
+=======================  ======  ================================================
+file                     corner  how it is made
+=======================  ======  ================================================
+``prach.gds``            all     the final DEF merged with the kit's cell
+                                 layouts. The nine macros stay empty cells, which
+                                 the top's merge must fill
+``prach.v``              all     the routed netlist, without tap, filler and decap
+                                 cells
+``prach_ss.spef``        SS      extraction of the routed database
+``prach_ff.spef``        FF      the same extraction, since the kit has one set
+                                 of rules
+``prach_func.sdc``       all     the functional constraints with the ``clk``
+                                 period of the 904 ps grade
+``prach_func_fast.sdc``  all     the same with the period of the 813.8 ps grade
+``prach_shift.sdc``      all     the scan shift constraints, copied as they are
+``prach.lef``            all     abstract with the signal pins, the supply pins on
+                                 M9 and obstructions over M1 to M9
+``prach_ss.lib``         SS      timing model of the functional mode at
+                                 813.8 ps, written with only the SS libraries
+                                 loaded and the SS SPEF read
+``prach_ff.lib``         FF      the same at FF
+``pin_order.txt``        all     signal pins by edge, in order along the edge,
+                                 from the final DEF
+``vt_report.txt``        TT      Vt shares of the block and of each unit,
+                                 leakage before and after the recovery, and
+                                 every cell left at LVT or SLVT with the setup
+                                 path or the reason that holds it
+=======================  ======  ================================================
 
 Each timing model is written in a session of its own corner, because with
 both corners loaded the FF model came out with the SS minimum period of
