@@ -12,7 +12,7 @@ Ports
 =======================  ===  =====  ======  ===============================================
 port                     dir  width  clock   description
 =======================  ===  =====  ======  ===============================================
-``clk``                  in   1              compute clock, 904 ps
+``clk``                  in   1              compute clock, 904 ps or 813.8 ps or 813.8 ps
 ``rst_n``                in   1      async   compute reset, active low
 ``hclk``                 in   1              fabric clock, 2.0 ns
 ``hresetn``              in   1      hclk    fabric reset, active low, released on ``hclk``
@@ -89,39 +89,39 @@ out on the compute side and answer after wait states, 7 to 14 ``hclk`` cycles
 for a root access when the root store is free, up to about 80 while a root
 access waits for the zero-pad cycles of a frame, and 5 to 9 for a commit.
 
-==============  ============================  ======  =========  ==============================
-address         name                          access  reset      description
-==============  ============================  ======  =========  ==============================
-0x000 to 0x8AC  ``ROOT[k][r]``                rw      none       root ``r`` of tone ``k`` at
-                                                                 ``16k + 4r``: Q in 31:16, I in
-                                                                 15:0 (register port)
-0xC00           ``ID``                        ro      0x50524143 block identifier
-0xC04           ``CONFIG``                    rw      0x00010111 see below (staging)
-0xC08           ``WINDOW_LENGTH``             rw      256        8:0, lags a window (1 to 256)
-0xC0C           ``THRESHOLD``                 rw      0xFFFFFFFF minimum peak energy
-0xC10 to 0xC1C  ``WINDOW_START[i]``           rw      0          start lags of windows
-                                                                 ``4i`` to ``4i + 3``, 8 bits
-                                                                 each, lowest window in 7:0
-0xC20           ``COMMIT``                    rw      0          writing 1 commits the staging
-                                                                 set (wait states); 0 does
-                                                                 nothing; other values are an
-                                                                 ERROR; reads 0
-0xC24           ``CONTROL``                   ro      0          bit 0 ``READY``: the compute
-                                                                 side is out of reset and its
-                                                                 reset flag acknowledged
-0xD00           ``STATE``                     ro      0          1:0 state (0 ``IDLE``, 1
-                                                                 ``ARMED``, 2 ``ACCUMULATE``,
-                                                                 3 ``DRAIN``), 7:4 repetition,
-                                                                 9:8 root being drained
-0xD04           ``OCCASIONS``                 rw      0          counters, 16 bits,
-0xD08           ``DETECTIONS``                rw      0          saturating at 65,535; a read
-0xD0C           ``REPORTS_DROPPED``           rw      0          leaves it, any write clears it
-0xD10           ``BEATS_DROPPED``             rw      0          (register port)
+==============  ============================  ======  ==========  ==============================
+address         name                          access  reset       description
+==============  ============================  ======  ==========  ==============================
+0x000 to 0x8AC  ``ROOT[k][r]``                rw      none        root ``r`` of tone ``k`` at
+                                                                  ``16k + 4r``: Q in 31:16, I in
+                                                                  15:0 (register port)
+0xC00           ``ID``                        ro      0x50524143  block identifier
+0xC04           ``CONFIG``                    rw      0x00010111  see below (staging)
+0xC08           ``WINDOW_LENGTH``             rw      256         8:0, lags a window (1 to 256)
+0xC0C           ``THRESHOLD``                 rw      0xFFFFFFFF  minimum peak energy
+0xC10 to 0xC1C  ``WINDOW_START[i]``           rw      0           start lags of windows
+                                                                  ``4i`` to ``4i + 3``, 8 bits
+                                                                  each, lowest window in 7:0
+0xC20           ``COMMIT``                    rw      0           writing 1 commits the staging
+                                                                  set (wait states); 0 does
+                                                                  nothing; other values are an
+                                                                  ERROR; reads 0
+0xC24           ``CONTROL``                   ro      0           bit 0 ``READY``: the compute
+                                                                  side is out of reset and its
+                                                                  reset flag acknowledged
+0xD00           ``STATE``                     ro      0           1:0 state (0 ``IDLE``, 1
+                                                                  ``ARMED``, 2 ``ACCUMULATE``,
+                                                                  3 ``DRAIN``), 7:4 repetition,
+                                                                  9:8 root being drained
+0xD04           ``OCCASIONS``                 rw      0           counters, 16 bits,
+0xD08           ``DETECTIONS``                rw      0           saturating at 65,535; a read
+0xD0C           ``REPORTS_DROPPED``           rw      0           leaves it, any write clears it
+0xD10           ``BEATS_DROPPED``             rw      0           (register port)
 0xD14           ``TLAST_ERRORS``              rw      0
 0xD18           ``STARTS_IGNORED``            rw      0
 0xD1C           ``ABANDONED``                 rw      0
 0xD20           ``ROOT_WRITES_IN_DRAIN``      rw      0
-==============  ============================  ======  =========  ==============================
+==============  ============================  ======  ==========  ==============================
 
 ``CONFIG`` fields: 3:0 ``REPETITIONS`` (1 to 12), 6:4 ``SHIFT`` (0 to 7), 10:8
 ``ROOTS`` (1 to 4), 20:16 ``WINDOWS`` (1 to 16). Other bits read 0, and a write
@@ -158,44 +158,44 @@ AHB-Lite responses
 Where requests meet
 -------------------
 
-========================================  ================================================================
-requests                                  outcome
-========================================  ================================================================
-root write against the correlator's       the write is a read, merge and write of the tone's word in
-reads during a drain                      the zero-pad cycles (139 to 255) of the current frame. Frames
-                                          that start after it use the new value, earlier ones the old
-                                          one, and ``ROOT_WRITES_IN_DRAIN`` counts it
-root write against another root of the    cannot meet: the register port carries one access at a time,
-same tone                                 and the read, merge and write keeps the other three roots
-``COMMIT`` against ``occasion_start``     the occasion takes the set that the compute side held in the
-                                          cycle of ``occasion_start``. After the ``COMMIT`` write has
-                                          completed, every later occasion takes the new set. While the
-                                          commit is in flight the order is free, but the set is always
-                                          whole, never mixed
-``occasion_start`` during ``ARMED`` or    the unfinished occasion is abandoned and the new one starts
-``ACCUMULATE``                            (``ABANDONED``)
-``occasion_start`` during ``DRAIN``       ignored (``STARTS_IGNORED``); the drain finishes
-beats with no occasion armed              accepted and dropped (``BEATS_DROPPED``)
-a beat in the cycle of ``occasion_start``  the beat belongs to the state before the start (see the
-or the cycle after it                     specification's Error cases); the new occasion's
-                                          repetition 0 begins with the next beat
-misplaced ``s_axis_tlast``                counted (``TLAST_ERRORS``); framing follows the beat count
-full report FIFO                          the older waiting word is dropped (``REPORTS_DROPPED``); the
-                                          drain does not wait, and the occasion's last report is kept
-counter read against its increment        the read returns the value before or after the increment;
-                                          the order is free. A clearing write that meets an increment
-                                          in the same cycle leaves 0
-``rst_n`` against a waiting access        ERROR response
-``hresetn`` against an accepted access    the access completes on the compute side; the next access
-                                          waits for it. A request that the compute side took within
-                                          about three ``clk`` cycles before ``hresetn`` is still
-                                          carried out (a root write, for example), although the bus
-                                          transfer was cut
-``rst_n`` right after an acknowledge      the access can end OKAY on the bus while the compute side
-                                          resets; after a ``COMMIT`` that ends so, the committed set
-                                          is back at its reset values
-``occasion_start`` against ``acc_done``   the occasion is abandoned (``ABANDONED``)
-or ``occasion_end`` in the same cycle     in ``ACCUMULATE``; in ``DRAIN`` the start is ignored
-                                          (``STARTS_IGNORED``) and the block returns to ``IDLE``
-two masters                               not possible: AHB-Lite has one master
-========================================  ================================================================
+=========================================  ================================================================
+requests                                   outcome
+=========================================  ================================================================
+root write against the correlator's        the write is a read, merge and write of the tone's word in
+reads during a drain                       the zero-pad cycles (139 to 255) of the current frame. Frames
+                                           that start after it use the new value, earlier ones the old
+                                           one, and ``ROOT_WRITES_IN_DRAIN`` counts it
+root write against another root of the     cannot meet: the register port carries one access at a time,
+same tone                                  and the read, merge and write keeps the other three roots
+``COMMIT`` against ``occasion_start``      the occasion takes the set that the compute side held in the
+                                           cycle of ``occasion_start``. After the ``COMMIT`` write has
+                                           completed, every later occasion takes the new set. While the
+                                           commit is in flight the order is free, but the set is always
+                                           whole, never mixed
+``occasion_start`` during ``ARMED`` or     the unfinished occasion is abandoned and the new one starts
+``ACCUMULATE``                             (``ABANDONED``)
+``occasion_start`` during ``DRAIN``        ignored (``STARTS_IGNORED``); the drain finishes
+beats with no occasion armed               accepted and dropped (``BEATS_DROPPED``)
+a beat in the cycle of ``occasion_start``   the beat belongs to the state before the start (see the
+or the cycle after it                      specification's Error cases); the new occasion's
+                                           repetition 0 begins with the next beat
+misplaced ``s_axis_tlast``                 counted (``TLAST_ERRORS``); framing follows the beat count
+full report FIFO                           the older waiting word is dropped (``REPORTS_DROPPED``); the
+                                           drain does not wait, and the occasion's last report is kept
+counter read against its increment         the read returns the value before or after the increment;
+                                           the order is free. A clearing write that meets an increment
+                                           in the same cycle leaves 0
+``rst_n`` against a waiting access         ERROR response
+``hresetn`` against an accepted access     the access completes on the compute side; the next access
+                                           waits for it. A request that the compute side took within
+                                           about three ``clk`` cycles before ``hresetn`` is still
+                                           carried out (a root write, for example), although the bus
+                                           transfer was cut
+``rst_n`` right after an acknowledge       the access can end OKAY on the bus while the compute side
+                                           resets; after a ``COMMIT`` that ends so, the committed set
+                                           is back at its reset values
+``occasion_start`` against ``acc_done``    the occasion is abandoned (``ABANDONED``)
+or ``occasion_end`` in the same cycle      in ``ACCUMULATE``; in ``DRAIN`` the start is ignored
+                                           (``STARTS_IGNORED``) and the block returns to ``IDLE``
+two masters                                not possible: AHB-Lite has one master
+=========================================  ================================================================

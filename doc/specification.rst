@@ -10,7 +10,9 @@ programmed threshold and is a local maximum over the neighboring beams. Each
 detection leaves the block as one 64-bit word.
 
 The block is hardened flat in ASAP7 with nine SRAM macros. The compute clock
-``clk`` runs at 1,105.92 MHz (904 ps), nine times the carrier's sample rate.
+``clk`` runs at 1,105.92 MHz (904 ps), nine times the carrier's sample rate,
+or in the faster speed grade at 1,228.8 MHz (813.8 ps), ten times that
+rate. One layout serves both grades.
 The control port runs on the fabric clock ``hclk`` at 500 MHz, asynchronous
 to ``clk``. The ports, the register map and the report word are given in the
 interface document (*PRACH detector interface*). This document gives the
@@ -433,9 +435,10 @@ the beam store is free again in time.
 Clocks and resets
 -----------------
 
-``clk`` (904 ps) clocks everything but the AHB-Lite slave, its configuration
-sets and its side of the crossings, which run on ``hclk`` (2.0 ns). The two
-clocks are asynchronous and meet only in the crossings below.
+``clk`` (904 ps, or 813.8 ps in the faster grade) clocks everything but the
+AHB-Lite slave, its configuration sets and its side of the crossings, which
+run on ``hclk`` (2.0 ns). The two clocks are asynchronous and meet only in
+the crossings below.
 
 ``rst_n`` goes through ``reset_sync`` (asynchronous assertion, release on
 ``clk``) and then through two plain ``clk`` flip-flops, so that both the
@@ -660,8 +663,10 @@ Port budgets
 The port budgets of the functional mode are the specification's: 360 ps on
 ``s_axis``, 410 ps on ``m_axis``, 1.1 ns on AHB-Lite and ``hresetn`` (on
 ``hclk``), and 450 ps on ``occasion_start``, each counted from the mean clock
-arrival at the registers, with minimum delays of 0. The budgets below fill in
-what the limits leave open.
+arrival at the registers, with minimum delays of 0. They are the neighbors'
+own times, so they stay the same in both speed grades, and at 813.8 ps the
+block keeps 90.2 ps less of each port path. The budgets below fill in what
+the limits leave open.
 
 ============================  ======  ============  ====================================
 ports                         mode    budget        reason
@@ -671,8 +676,8 @@ ports                         mode    budget        reason
                                                     ``hclk``); ``scan_en`` on both clocks
 every timed port              shift   3.0 ns        the tester drives and samples within
                                                     3 ns of the 10 ns edge
-``rst_n``                     all     904 ps bound  asynchronous; a maximum delay keeps
-                                                    its wire short
+``rst_n``                     all     one ``clk``   asynchronous; a maximum delay keeps
+                                                    period bound  its wire short
 ============================  ======  ============  ====================================
 
 Every port, the clocks included, is driven by an x4 RVT buffer
