@@ -317,14 +317,21 @@ faster grade then leaks no more than release 1.2's closure did.
 
 The closure is repaired to a setup margin that leaves the recovery room.
 The flow repairs setup at SS to +5 ps after routing (``routed_setup_margin``)
-with LVT and RVT cells, and sign-off reads the closure 6 to 10 ps better
-than the flow (runs T2 and R5). The recovery then swaps a cell only while
-its paths keep 10 ps in the flow's own timing, which sign-off reads as
-about +16 ps or more. A larger closure margin would only put more LVT cells
-on the near-critical paths, which the recovery must then leave, so the
-margin is kept at what sign-off needs. SLVT, which the specification allows
-on up to 35% of the instances, is not used, since the closure meets
-813.8 ps without it.
+with LVT and RVT cells, and sign-off reads the closure 3 to 10 ps better
+than the flow (runs R6, T2 and R5). The recovery then swaps a cell only while
+its paths keep 10 ps in the flow's own timing. A larger closure margin
+would only put more LVT cells on the near-critical paths, which the
+recovery must then leave, so the margin is kept at what sign-off needs.
+SLVT, which the specification allows on up to 35% of the instances, is not
+used, since the closure meets 813.8 ps without it.
+
+On swapped paths the flow's timing is the more optimistic one. In run V4
+the beam store's bank-select path (``channel_word_0`` into ``corr_select``,
+a long wire behind an SRAM read) kept 12.8 ps in the recovery's timing and
+reads +2.1 ps at sign-off at 813.8 ps, 10.7 ps apart, where release 1.0's
+trial on R2 had seen up to 3.8 ps. The guard band held, with 2.1 ps to
+spare. A wider band, or keeping the drivers of such long wires out of the
+recovery, would leave more.
 
 All four configurations hold the standard cells' part of the workload power
 (``power_mw - macro_power_mw``) as a goal: at most 21.0 mW at 904 ps, and at
@@ -397,43 +404,54 @@ clocks stay ideal and the budgets count from the clock ports.
 Timing at the top
 ~~~~~~~~~~~~~~~~~
 
-These figures come from the hand-off views of release 1.2, which are those
-of run V3's recovered layout, and from sign-off of runs R5 and V3. From the
-views, each figure is the table entry at the smallest transition and the
-load nearest 4 fF, as a range over the bits and both edges. Latency,
-clock-to-output and setup and hold at the ports count from the edge at the
-``clk`` port.
+These figures come from the hand-off views of release 1.3, which are those
+of run V4's recovered layout written at 813.8 ps, and from sign-off of runs
+R6 and V4. From the views, each figure is the table entry at the smallest
+transition and the load nearest 4 fF, as a range over the bits and both
+edges. Latency, clock-to-output and setup and hold at the ports count from
+the edge at the ``clk`` port.
 
 =================================================  ===============  ===============
 figure                                             SS               FF
 =================================================  ===============  ===============
-``clk`` latency, port to registers (views)         334 to 385 ps    203 to 238 ps
-``clk`` mean arrival at registers (sign-off)       382 ps           231 ps
-``hclk`` mean arrival at registers (sign-off)      193 ps           109 ps
-``m_axis_tdata`` clock-to-output                   496 to 572 ps    285 to 317 ps
-``s_axis_tdata`` setup                             -168 to -109 ps  -128 to -108 ps
-``s_axis_tdata`` hold                              213 to 258 ps    163 to 184 ps
-``clk`` minimum period                             894.0 ps         559.8 ps
-hold slack inside the block (sign-off)             +27.2 ps         +7.9 ps
+``clk`` latency, port to registers (views)         245 to 443 ps    161 to 278 ps
+``clk`` mean arrival at registers (sign-off)       396 ps           243 ps
+``hclk`` mean arrival at registers (sign-off)      179 ps           100 ps
+``m_axis_tdata`` clock-to-output                   486 to 566 ps    283 to 318 ps
+``s_axis_tdata`` setup                             -147 to -97 ps   -118 to -104 ps
+``s_axis_tdata`` hold                              205 to 236 ps    160 to 176 ps
+``clk`` minimum period                             803.8 ps         519.8 ps
+hold slack inside the block (sign-off)             +32.4 ps         +11.9 ps
 =================================================  ===============  ===============
+
+The early ``clk`` latency of the views is that of the macros' clock pins,
+which the tree clocks 30 to 100 ps ahead of the registers (*Size*).
 
 The port budgets of the specification (*Port budgets*) count from the mean
 clock arrival at the block's registers. The top's tree must therefore reach
-the ``clk`` port early by the block's own latency, 382 ps at SS and 231 ps at
+the ``clk`` port early by the block's own latency, 396 ps at SS and 243 ps at
 FF, so that the block's registers are clocked with those of the front end and
-the packetizer, and ``hclk`` early by 193 ps and 109 ps. Release 1.2's clock
-gates add about 30 ps to the ``clk`` latency and 66 ps to the ``hclk``
-latency of release 1.1. The sign-off figures include the x4 buffer that
-drives each port in the block's constraints. The latency moves by 151 ps
-between the corners, so a top tree that is balanced at SS must be checked
-again at FF. The minimum period of ``clk`` passes through the SRAMs, whose
-views are typical only, so it is an estimate.
+the packetizer, and ``hclk`` early by 179 ps and 100 ps. The sign-off figures
+include the x4 buffer that drives each port in the block's constraints. The
+latency moves by 153 ps between the corners, so a top tree that is balanced
+at SS must be checked again at FF.
 
-The block leaves 7.9 ps of hold at FF, on the write data of beam-store bank
-2. The models hold only the arcs at the ports, so the top must time the block
-flat (its netlist and the SPEF of each corner) at FF with the top's own clock
-tree, and drive ``clk`` and ``hclk`` with at least an x4 buffer, as the block
-was closed with that slew.
+The model's minimum period of ``clk`` is the period of the constraints it
+was written with, less the worst setup slack of the layout tool's own
+timing in that session, whose parasitics read 3 to 10 ps more pessimistic
+than sign-off. It carries the block's 27 ps of setup uncertainty and the
+common path credit, as the timer applies them. Release 1.2's model gave
+894.0 ps because run V3's recovery stopped at its 10 ps guard band at
+904 ps (904 - 10.0), not because of the SRAMs or the credit. Release 1.3's
+model, written at 813.8 ps on V4, gives 803.8 ps (813.8 - 10.0), so a top
+level at either grade can take the block from it. The paths through the
+SRAMs rest on typical-only views, so the figure is an estimate.
+
+The block leaves 11.9 ps of hold at FF, on a scan input of the beam
+store's write data. The models hold only the arcs at the ports, so the top
+must time the block flat (its netlist and the SPEF of each corner) at FF
+with the top's own clock tree, and drive ``clk`` and ``hclk`` with at least
+an x4 buffer, as the block was closed with that slew.
 
 Supply
 ~~~~~~
@@ -441,40 +459,30 @@ Supply
 The block's supply pins are its M9 straps, 1.6 um wide and over the full
 height: ``VSS`` at x = 1.2 + 21.6k um and ``VDD`` 3.6 um to the right of
 each, 18 of ``VSS`` and 17 of ``VDD``, since the last ``VDD`` position
-(372.0 um) lies beyond the die of release 1.2. M8 carries the block's own mesh,
-and the abstract obstructs M1 to M9 over the whole block apart from these
-pins. The top feeds the straps from the Pad layer through V9, or continues them with its own M9 straps at the same
-positions across the north and south edges, which the pins reach. The
-block's static drop is 1.91% (13.4 mV, run V3) fed from every M9 strap
-(1.56% in release 1.1). The worst point is again at a register file of the
-inverse transform, whose power the specification fixes. Both rails rose,
-``VSS`` with the same 18 straps, while the cells' power fell. The cause is
-where the register files sit against the M5 straps, which run at a pitch
-of 5.4 um and take the files' M4 supply pins down from M6. In release 1.1
-the files' left edge was at x = 316.224 um, and two M5 straps of each rail
-crossed each file. In release 1.2 it is at 314.496 um, 1.7 um further west
-in the narrower zone D, and only one strap of each rail crosses each
-8.36 um wide file, so the 64 x 64 file has half the M4 to M5 vias
-(``VDD`` 17 against 35, ``VSS`` 18 against 37) and half the M5 to M6
-vias. Its drop rose from 10.9 to 13.4 mV on ``VDD`` and from 9.0 to
-11.6 mV on ``VSS``; the beam-store banks stayed at 2.2 to 2.7 mV. These
-figures are the sign-off command's drop maps of run V3 (release run) and
-of release 1.1's recovery rebuilt from its own checkout, with the vias
-counted in each DEF. By the strap positions (``VSS`` at 313.5, 318.9 and
-324.3 um, ``VDD`` 0.192 um east of each), a left edge from about 310.9 to
-313.3 um puts two straps of each rail wholly over the files' pins. At
-release 1.1's 316.224 um the second ``VDD`` strap overhangs the end of the
-pins and gets single-cut vias only. The top's drop up to the straps adds
-to the block's, so the top has 1.09% of the specification's 3% a rail left.
+(372.0 um) does not fit on the die. M8 carries the block's own mesh, and
+the abstract obstructs M1 to M9 over the whole block apart from these
+pins. The top feeds the straps from the Pad layer through V9, or continues
+them with its own M9 straps at the same positions across the north and
+south edges, which the pins reach.
 
-Release 1.2 keeps its floorplan as signed off. After it, the floorplan
-script moves any macro with fewer than two M5 straps of each rail lying
-wholly over its M4 supply pins to the nearest position on its grid that
-has them, and the floorplan check fails a placed layout in which a macro
-has fewer. The register files then sit at x = 313.200 um, and at placement
-the 64 x 64 file's pins get 36 ``VDD`` and 38 ``VSS`` two-cut vias to M5,
-against 18 and 19 at 314.496 um. The routed drop of this floorplan has not
-been measured yet.
+Every macro lies under at least two M5 straps of each rail, counted as
+straps wholly over the span of its M4 supply pins. The straps run at a
+pitch of 5.4 um and take the macros' pins down from M6, so an 8.36 um wide
+register file has a window of about 2.5 um in each pitch where two straps
+of each rail cross it. The floorplan script moves any macro with fewer to
+the nearest position on its grid that has them, and the floorplan check
+fails a placed layout in which a macro has fewer (``make
+check-floorplan-fails`` shows it on a file moved half a pitch). In release
+1.2 the inverse transform's register files sat at x = 314.496 um under one
+strap of each rail, and the 64 x 64 file had half the M4 to M5 vias and
+13.4 mV of drop (1.91%, run V3). They now sit at 313.200 um under two, with
+36 ``VDD`` and 38 ``VSS`` two-cut vias at the 64 x 64 file. Run R6 reads
+1.59% (11.1 mV) at 813.8 ps and 1.48% (10.3 mV) at 904 ps, fed from every
+M9 strap, and run V4 reads 1.59% (11.1 mV) at 813.8 ps. The worst point is still at that file,
+whose power the specification fixes, and the drop is read at each grade's
+own workload because the cells' power rises with the clock. The top's drop
+up to the straps adds to the block's, so the top has 1.41% of the
+specification's 3% a rail left at 813.8 ps.
 
 Pins, resets and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

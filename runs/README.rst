@@ -2,7 +2,9 @@ Runs
 ====
 
 One row a run that decided something. Slack is on ``clk`` at the slow corner
-for setup and at the fast corner for hold (from the clock tree on), in ps.
+for setup and at the fast corner for hold (from the clock tree on), in ps,
+at the period the layout is built against (904 ps up to V3, 813.8 ps from
+P6 on).
 Overflow is global-route overflow, DRC the router's final markers. Cells are
 placed standard cells without taps, fill and decap. Each run's record is in
 its folder.
@@ -24,6 +26,9 @@ V2     72f01dd  recovery     +11.8   0        +7.3    0         0      47,031 di
 P5     ccf6ba3  placement    +32.0   0        +31.1                    26,381      55,349
 R5     ccf6ba3  routed       +54.4   0        +7.9    0         0      45,942 die  58,946
 V3     ccf6ba3  recovery     +14.2   0        +7.9    0         0      45,942 die  58,946
+P6     eb71653  placement    +22.7   0        +30.8                    26,586      57,442
+R6     eb71653  routed       +24.7   0        +11.9   0         0      46,304 die  59,160
+V4     eb71653  recovery     +2.1    0        +11.8   0         0      46,304 die  59,160
 =====  =======  ===========  ======  =======  ======  ========  =====  ==========  ======
 
 The sign-off command's own table of figures is ``runs/signoff.csv``, written
