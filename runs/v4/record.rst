@@ -39,14 +39,14 @@ The first lines below are ``signoff/prach_vt.toml`` at 904 ps, the others
 held release 1.2's leakage goal (1.178 mW), which the recovery of a faster
 closure can't meet and which release 1.3 replaces by the budget of
 1.1874 mW (design review R-24). Every other check passed. The goal was
-corrected (commit f3b8457) and the configuration run again; when this
-record was written that run had passed lock, design, placement, size,
-structure, frozen, equivalence, crossings, LVS, parasitics, electrical,
-slack, corners, bench, coverage, exceptions, constraints, clocks, SDC,
-macros and power, and was still running the drop, gate simulation, DRC,
-mutant and goal checks. The 904 ps column below takes its slack from that
-run's timing tables and its power from the first run, and the drop and
-the workload energy at 904 ps were not read.
+corrected (commit f3b8457) and the configuration run again, which gave:
+
+.. code-block:: none
+
+   PASS  goals        7 of 7 items passed, 0 s
+   SIGNOFF PASS prach_vt: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The 904 ps column below is that run's.
 
 .. code-block:: none
 
@@ -75,10 +75,10 @@ clk hold, FF                        +7.9 ps        +11.9 ps       +11.8 ps      
 hclk setup, func, SS                +224.3 ps      +181.2 ps      +60.0 ps       +60.0 ps
 clock-gating setup, SS              +56.5 ps       +41.4 ps       +27.1 ps       +117.3 ps
 clock-gating hold, FF               +74.6 ps       +77.2 ps       +80.1 ps       +80.1 ps
-static IR drop                      1.91%          1.59%          1.59%          not read
+static IR drop                      1.91%          1.59%          1.59%          1.48%
 workload power                      62.75 mW       67.40 mW       67.25 mW       62.57 mW
 standard cells' part                18.49 mW       20.31 mW       20.16 mW       18.32 mW
-workload energy                     not recorded   6,370 nJ       6,356 nJ       not read
+workload energy                     not recorded   6,370 nJ       6,356 nJ       6,495 nJ
 leakage (TT)                        1.1775 mW      1.1883 mW      1.1791 mW      1.1791 mW
 RVT, LVT, SLVT share (%)            91.6, 8.4, 0   60.9, 39.1, 0  86.6, 13.4, 0  86.6, 13.4, 0
 ==================================  =============  =============  =============  =============
