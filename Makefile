@@ -262,6 +262,25 @@ ir-compare: $(FLOW_DIR)/7_finish.stamp
 	@if grep -E '$(LAYOUT_FATAL)' $(IR_DIR)/ir_compare.log; then echo "$(IR_DIR)/ir_compare.log: fatal messages above"; exit 1; fi
 	@cat $(IR_DIR)/ir_summary.txt
 
+# Setup slack of the recovered layout at SS on the flow's extraction and on
+# the sign-off command's (from make signoff-fast-vt), endpoint by endpoint:
+# what the recovery's guard band has to cover
+EXTRACTION_DIR := $(BUILD)/extraction
+ENDPOINT_RUN = env CORNER=slow DB_IN=$(ECO_DIR)/eco.odb $(LAYOUT_RUN) flow/endpoint_report.tcl
+
+.PHONY: extraction-compare
+extraction-compare: $(ECO_DIR)/eco.stamp
+	@test -f $(BUILD)/signoff-fast-vt/parasitics/SS.spef || { \
+		echo "extraction-compare: needs sign-off's parasitics from make signoff-fast-vt"; exit 1; }
+	@mkdir -p $(EXTRACTION_DIR)
+	SPEF_IN=$(ECO_DIR)/prach_slow.spef SLACK_MAX=60 ENDPOINT_OUT=$(EXTRACTION_DIR)/flow.txt \
+		$(ENDPOINT_RUN) > $(EXTRACTION_DIR)/flow.log 2>&1
+	SPEF_IN=$(BUILD)/signoff-fast-vt/parasitics/SS.spef SLACK_MAX=30 ENDPOINT_OUT=$(EXTRACTION_DIR)/signoff.txt \
+		$(ENDPOINT_RUN) > $(EXTRACTION_DIR)/signoff.log 2>&1
+	@if grep -E '$(LAYOUT_FATAL)' $(EXTRACTION_DIR)/flow.log $(EXTRACTION_DIR)/signoff.log; then \
+		echo "extraction-compare: fatal messages above"; exit 1; fi
+	python3 scripts/extraction_compare.py --band 10 $(EXTRACTION_DIR)/flow.txt $(EXTRACTION_DIR)/signoff.txt
+
 # CI: the flow through placement, with no unconstrained endpoint
 ci-flow: $(FLOW_DIR)/4_place.stamp
 	@if grep -E '$(UNCONSTRAINED)' $(REPORT_DIR)/check_setup.txt; then \
