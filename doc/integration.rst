@@ -325,13 +325,25 @@ recovery must then leave, so the margin is kept at what sign-off needs.
 SLVT, which the specification allows on up to 35% of the instances, is not
 used, since the closure meets 813.8 ps without it.
 
-On swapped paths the flow's timing is the more optimistic one. In run V4
-the beam store's bank-select path (``channel_word_0`` into ``corr_select``,
-a long wire behind an SRAM read) kept 12.8 ps in the recovery's timing and
-reads +2.1 ps at sign-off at 813.8 ps, 10.7 ps apart, where release 1.0's
-trial on R2 had seen up to 3.8 ps. The guard band held, with 2.1 ps to
-spare. A wider band, or keeping the drivers of such long wires out of the
-recovery, would leave more.
+On most paths the flow's extraction is the more pessimistic one, and on a
+few long wires the more optimistic. ``make extraction-compare`` times the
+recovered layout of run V4 at SS and 813.8 ps twice in the layout tool, on
+the flow's parasitics and on sign-off's, and compares the 814 endpoints
+that keep under 30 ps at sign-off. Sign-off reads a median 7.8 ps more slack
+than the flow (from 19.3 ps more to 10.6 ps less). Three endpoints of the
+beam store read 8.5 to 10.6 ps less: ``corr_select[19]`` and
+``corr_select[17]``, the bank select, each at the end of a long wire of
+five to seven buffers from a channel word register, and
+``channel_word_0[54]``, behind the bank's access select (a buffer with 31
+loads, then two small inverters on long wires). On ``corr_select[19]`` the
+data arrives 16.0 ps later at sign-off (8.1 ps in the launch clock and
+7.9 ps in the buffered wire) and the capture clock 5.4 ps later. That
+path kept 12.8 ps in the recovery's timing and reads +2.1 ps at sign-off
+(+2.2 ps in the layout tool on sign-off's parasitics), where release 1.0's
+trial on R2 had seen up to 3.8 ps between the two. The guard band held,
+with 2.1 ps to spare. A band that grows with a path's wire delay, or
+keeping the cells of such long wires out of the recovery, would leave
+more; neither was tried.
 
 All four configurations hold the standard cells' part of the workload power
 (``power_mw - macro_power_mw``) as a goal: at most 21.0 mW at 904 ps, and at

@@ -94,3 +94,30 @@ reason it was never a candidate: 1,115 clock-tree cells and the clock
 gates, the flip-flops (clock sinks), and the cells that slack held, most
 of them in the correlator (3,319), the spatial unit (1,384) and the
 detector (592), whose worst paths sit at the guard band.
+
+The flow's and sign-off's extraction
+------------------------------------
+
+The recovery kept 12.8 ps on the bank-select path that reads +2.1 ps at
+sign-off. ``make extraction-compare`` (commit 498ecd1, on this build)
+times the recovered database at SS and 813.8 ps in the layout tool twice,
+with the flow's parasitics and with sign-off's from the 813.8 ps run, and
+compares every endpoint under 30 ps at sign-off:
+
+.. code-block:: none
+
+   # setup slack at SS, flow's extraction less sign-off's, in ps, on the 814 endpoints of build/extraction/signoff.txt
+   endpoints 814  median -7.8  least -19.3  most +10.6
+   slack lower at sign-off by more than 10 ps: 2; by more than 5 ps: 3
+   endpoint                                                        flow signoff  lower arrive require
+   u_beam_store.corr_select[19]$_DFF_P_                            12.8     2.2   10.6   16.0    -5.5
+   u_beam_store.channel_word_0[54]$_DFF_P_                         30.8    20.7   10.1   18.3    -8.2
+   u_beam_store.corr_select[17]$_DFF_P_                            17.6     9.1    8.5   13.5    -5.0
+
+On sign-off's parasitics the layout tool reads +2.2 ps where sign-off
+reads +2.1 ps, so the gap lies in the extraction, not in the timer. On
+most endpoints the flow is the more pessimistic, as in runs R2 to R5. The
+three above sit behind long buffered wires in the beam store, where
+sign-off's wires are slower: on ``corr_select[19]`` the launch clock
+arrives 8.1 ps later and the data path takes 7.9 ps longer, and the
+capture clock arrives 5.4 ps later.
