@@ -341,9 +341,12 @@ data arrives 16.0 ps later at sign-off (8.1 ps in the launch clock and
 path kept 12.8 ps in the recovery's timing and reads +2.1 ps at sign-off
 (+2.2 ps in the layout tool on sign-off's parasitics), where release 1.0's
 trial on R2 had seen up to 3.8 ps between the two. The guard band held,
-with 2.1 ps to spare. A band that grows with a path's wire delay, or
-keeping the cells of such long wires out of the recovery, would leave
-more; neither was tried.
+with 2.1 ps to spare. Trials T4 and T5 reran the recovery with bands of
+14 and 21 ps: sign-off then reads +4.3 and +16.0 ps at SS on the same path,
+for 0.16 and 0.38 uW more leakage. A band of 21 ps, 10 ps at sign-off on
+top of the 10.6 ps that the two extractions differ by on the worst long
+wire, is the one to use in the next recovery; release 1.3 keeps run V4's
+10 ps.
 
 All four configurations hold the standard cells' part of the workload power
 (``power_mw - macro_power_mw``) as a goal: at most 21.0 mW at 904 ps, and at

@@ -29,6 +29,8 @@ V3     ccf6ba3  recovery     +14.2   0        +7.9    0         0      45,942 di
 P6     eb71653  placement    +22.7   0        +30.8                    26,586      57,442
 R6     eb71653  routed       +24.7   0        +11.9   0         0      46,304 die  59,160
 V4     eb71653  recovery     +2.1    0        +11.8   0         0      46,304 die  59,160
+T4     35960d0  recovery     +4.3             +11.8                    46,304 die  59,160
+T5     c2688fd  recovery     +16.0            +11.8                    46,304 die  59,160
 =====  =======  ===========  ======  =======  ======  ========  =====  ==========  ======
 
 The sign-off command's own table of figures is ``runs/signoff.csv``, written
@@ -49,9 +51,10 @@ with four further DRC draws on V3's layout.
 The trials behind each change of release 1.1 (X0 to X4 on the release 1.0
 RTL, and the full-rate value of the sizing parameter) are in P4's record,
 and trial T1 of release 1.2 (the scan enable's slew) is in R5's. Release
-1.3 has two trials of its own with records: T2 (release 1.2 at 813.8 ps,
-the endpoint table that chose the fixes) and T3 (pipeline stages in the
-correlator and the detector, left out).
+1.3 has trials of its own with records: T2 (release 1.2 at 813.8 ps,
+the endpoint table that chose the fixes), T3 (pipeline stages in the
+correlator and the detector, left out), and T4 and T5 (the recovery's guard
+band at 14 and 21 ps, after the release's sign-off of V4; record ``t4``).
 
 Runs that judge one part of a layout rather than build one have a record
 but no row: ``ir1`` compares the flow's static drop analysis with sign-off's
