@@ -47,6 +47,11 @@ enables) has its own (``release-1.2``), the sign-off of commit 87a6dbf from
 a clean checkout, which gave R5's and V3's sign-off figures to the last
 digit and a layout byte for byte equal to a second build of that commit,
 with four further DRC draws on V3's layout.
+Release 1.3 (runs P6, R6 and V4, the faster speed grade) has its own
+(``release-1.3``), the sign-off of commit 399ea72 from a clean checkout on
+all four configurations, which rebuilt R6 and V4 byte for byte and gave
+their sign-off figures again, with eight further DRC draws on V4's layout
+and a rebuild of release 1.2 from its own checkout.
 
 The trials behind each change of release 1.1 (X0 to X4 on the release 1.0
 RTL, and the full-rate value of the sizing parameter) are in P4's record,
