@@ -81,6 +81,9 @@ their library and cell headers (GDS records BGNLIB and BGNSTR, compared
 record by record), and KLayout's layout comparison (``LayoutDiff``) finds
 them equal. Commits after eb71653 up to 399ea72 change documents, records
 and the recovery's 904 ps leakage goal, none of which the layout reads.
+Commits after 399ea72 add a report target (``make extraction-compare``)
+and its script, trial records and documents, which no stage of ``make
+signoff`` reads.
 The hand-off folder equals V4's file by file, byte for byte, apart
 from its GDS (the recovery's, equal as above) and ``views.txt``, whose
 lines name the checkout's folder.
