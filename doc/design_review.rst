@@ -8,7 +8,8 @@ second review of the plan added R-14 to R-17. Runs are the testbench runs
 (``+test=NAME``) and the flow's stages. The area recovery of release 1.1 was
 reviewed in the same way before its design work, which added R-18 to R-20,
 and so were the clock gates of release 1.2, which added R-21, and the faster
-speed grade of release 1.3, which added R-22 to R-25.
+speed grade of release 1.3, which added R-22 to R-25, and the spare cells
+and metal-only ECO stage of release 1.4, which added R-26 to R-30.
 
 .. list-table::
    :header-rows: 1
@@ -273,6 +274,66 @@ speed grade of release 1.3, which added R-22 to R-25.
        with ``clk`` at 0.8138 ns, so that their workload, power and IR drop
        are read at 813.8 ps.
      - ``power`` and ``ir`` checks of the four configurations
+   * - R-26
+     - Each spare cluster's two flip-flops take clock and data from the tie
+       cell, so about 100 clock pins carry no clock and about 100 data pins
+       have a setup check with no clock. Placement wrote its
+       unconstrained-endpoint report after the spares existed, and CI fails
+       on any line in it. An SDC exception naming the spares can't help,
+       because synthesis reads the same SDC and stops on a constraint that
+       matches nothing.
+     - high
+     - Placement writes that report before the clusters are added, since
+       they add no path and no constraint. The spare check tests that every
+       spare input sits on its own cluster's tie cell.
+     - CI's placement step (empty ``check_setup.txt``), the spare check and
+       its failing case with one input moved off its tie cell
+   * - R-27
+     - Every spare was dont_touch. The clock tree builder stops at a
+       dont_touch flip-flop, so the closure would end at the clock tree, and
+       the database refuses to disconnect a pin of a dont_touch instance, so
+       the first rewired spare stops an ECO.
+     - high
+     - Only the spare gates and tie cells are dont_touch. The spare
+       flip-flops stay free, and a change list clears dont_touch on each
+       spare before it rewires it.
+     - run R7 (clock tree with the spares placed), ECO qualifications E1
+       and E2
+   * - R-28
+     - The ECO rerouted the touched nets with the router's incremental mode,
+       which also moves neighboring wires and clock trunks whatever their
+       wire type. With only M8 and M9 frozen, an ECO could pass with wires
+       and clock arrivals changed far from the fix, while hold at FF has
+       +11.8 ps (run V4) and no spare delay cell to mend it.
+     - medium
+     - The changed nets are routed in a scratch session from the DEF, which
+       holds every other net, the clock nets included, as special wiring.
+       Their wires are spliced into the patched DEF. The ECO's record takes
+       the nets rerouted from sign-off's ``frozen`` check.
+     - ``frozen`` check of the E1 and E2 configurations
+   * - R-29
+     - A functional ECO's configuration used the grade's design file, whose
+       sources are the unpatched RTL. Equivalence against the patched
+       synthesis passes, but sign-off's RTL comparison reads the design
+       file's sources and fails on the changed register.
+     - medium
+     - A functional ECO's configuration names a design file of its own that
+       lists the patched copy of the RTL.
+     - ``rtl`` check of the E2 configuration
+   * - R-30
+     - The leakage recovery took one setup floor for the whole block, the
+       smaller of the guard band and the closure's worst slack in the flow.
+       Run R6 read +21.79 ps there, 0.79 ps above the new 21 ps band, and the
+       flow repairs the closure only to +5 ps. If the closure's worst path
+       reads 15 ps anywhere, the bank select may be swapped down to 15 ps in
+       the flow, which sign-off reads 10.6 ps lower, about +4.4 ps against
+       the +10 ps aimed at. A closure at +5 ps would give -5.6 ps.
+     - high
+     - Each endpoint is held at the band, or at its own closure slack where
+       that is lower, instead of one floor taken from the block's worst
+       path.
+     - recovery report ``endpoints.txt`` of run V5, sign-off ``slack`` of
+       ``prach_fast_vt``
 
 The review also checked, by arithmetic from the plan and the kit's views, and
 found sound: the macro area (17,289 um2) inside a 390 x 130 um outline at 54%,
@@ -320,3 +381,19 @@ release 1.2), and the specification's limits, which accept the 813.8 ps
 constraints while a ``period_ns`` goal binds the faster grade. These are
 arithmetic from the plan and release 1.2's records, not measured results of
 the change.
+
+The review of release 1.4 also found sound: a pitch of 25 um, which leaves
+at most 25 um Manhattan from any point of a square grid, and about 48 usable
+grid nodes beside the banks, stores, register files and their halos, with a
+few pockets of about 31 um beside the peak store and the register files that
+extra clusters close; the pin channels, which have no rows and need no
+cover; 17 cells a cluster, about 850 cells and about 97 um2 in all, 1.0% of
+the 9,491 um2 of cells; about 60,010 placed cells against 64,561; the
+spares' leakage, under 0.2 uW, and the wider band's 0.38 uW against 8.3 uW
+of headroom under 1.1874 mW; no change to switching power, IR drop or hold
+cells from static spares; tie cells, the clock tree's buffer removal, scan
+stitching and the recovery, which leave spares alone; a ``[frozen]`` keep
+list that holds the base layers while a functional change and a new clock
+sink pass; and an ECO's sign-off at 813.8 ps, which covers 904 ps in setup,
+with hold, power and drop the same or lower. These are arithmetic from the
+plan and release 1.3's records, not measured results of the change.
