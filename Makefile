@@ -115,7 +115,7 @@ $(FLOW_DIR)/3_scan.stamp: $(FLOW_DIR)/2_pdn.stamp FORCE
 		$(FLOW_DIR)/3_scan.log,$(LAYOUT_FATAL))
 
 $(FLOW_DIR)/4_place.stamp: $(FLOW_DIR)/3_scan.stamp FORCE
-	$(call stage,$@,$< $(LAYOUT_COMMON) flow/place.tcl flow/read_constraints.tcl constraints/prach_func.sdc,\
+	$(call stage,$@,$< $(LAYOUT_COMMON) flow/place.tcl flow/spares.tcl flow/read_constraints.tcl constraints/prach_func.sdc,\
 		USE_SLVT=$(USE_SLVT) CLK_PERIOD_PS=$(CLK_PERIOD_PS),\
 		DB_IN=$(FLOW_DIR)/3_scan.odb DB_OUT=$(FLOW_DIR)/4_place.odb DEF_OUT=$(FLOW_DIR)/placed.def \
 		NETLIST_OUT=$(FLOW_DIR)/placed.v $(LAYOUT_RUN) flow/place.tcl,\

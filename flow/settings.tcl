@@ -83,6 +83,26 @@ set weak_drivers {*xp*_ASAP7_75t_* INVx1_ASAP7_75t_*}
 set weak_driver_slew 150
 set weak_slew_buffer BUFx2_ASAP7_75t_R
 
+# Spare cells. Clusters stand on a square grid over the rows, and where a
+# pocket of rows lies farther than the reach from every cluster, one more
+# goes into it. The pitch and reach leave 3 um of the 25 um bound for the
+# spread of a cluster's cells and for legalizing them.
+set spare_pitch 22.0
+set spare_reach 22.0
+set spare_sample 1.0
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_mix {
+    dff DFFHQNx1_ASAP7_75t_R 2
+    inv INVx2_ASAP7_75t_R 4
+    buf BUFx4_ASAP7_75t_R 2
+    nand2 NAND2x1_ASAP7_75t_R 2
+    nor2 NOR2x1_ASAP7_75t_R 2
+    aoi22 AOI22x1_ASAP7_75t_R 1
+    oai22 OAI22x1_ASAP7_75t_R 1
+    xor2 XOR2x1_ASAP7_75t_R 1
+    xnor2 XNOR2x1_ASAP7_75t_R 1
+}
+
 # corners of the stages from the clock tree on, with their Liberty tags
 set corner_tags {slow SS fast FF}
 set setup_corner slow
