@@ -418,7 +418,7 @@ vt-mix:
 vt-mix-recovered:
 	@$(VT_MIX) --after-recovery
 
-own-checks: scan-shift xcheck xcheck-netlist vt-mix gate-check
+own-checks: scan-shift xcheck xcheck-netlist vt-mix gate-check spare-check
 
 # The same checks on the leakage recovery's netlist, with the RVT share
 # that the recovery must reach
@@ -431,6 +431,7 @@ own-checks-vt: $(ECO_DIR)/eco.stamp
 		XCHECK_NETLIST_DIR=$(OWN_VT_DIR)/xcheck_netlist || status=1; \
 	$(MAKE) --no-print-directory vt-mix-recovered VT_LAYOUT=$(ECO_DIR)/final.v \
 		VT_REPORT=$(ECO_REPORT_DIR)/vt_mix.txt || status=1; \
+	$(MAKE) --no-print-directory spare-check-recovered || status=1; \
 	exit $$status
 
 # Each script on inputs broken on purpose must fail, with its own message.
@@ -491,6 +492,8 @@ own-checks-fail:
 		VT_REPORT=$(OWN_FAIL_DIR)/vt_lvt.txt,FAIL RVT share)
 	@$(MAKE) --no-print-directory gate-check-fails
 	@$(MAKE) --no-print-directory xcheck-netlist-fails
+	@$(MAKE) --no-print-directory spare-check-fails
 
 include tests/gating/gating.mk
 include tests/xcheck/netlist.mk
+include scripts/spares.mk

@@ -40,7 +40,10 @@ step xcheck-netlist make xcheck-netlist XCHECK_NETLIST=build/flow/placed.v
 step gate-check make gate-check
 step scan-shift make scan-shift SCAN_NETLIST=build/flow/placed.v SCAN_CHAINS=build/flow/scan_chains.txt
 step vt-mix make vt-mix VT_LAYOUT=build/flow/placed.v
+step spare-check make spare-check SPARE_DEF=build/flow/placed.def SPARE_REPORT=build/ci/spare_check.txt \
+    SPARE_MAP=build/ci/spare_map.txt
 step floorplan-fails make check-floorplan-fails
+step spare-check-fails make spare-check-fails SPARE_DEF=build/flow/placed.def
 
 [ -n "$failures" ] && echo "failed steps:$failures"
 echo "$passed passed, $failed failed"
