@@ -41,7 +41,7 @@ set_mode func
 # modes. The guard band is held against this session's own slack, which
 # reads the flow's figures; the documents derive it from the gap to
 # sign-off's.
-set guard {setup 10.0 hold 5.0}
+set guard {setup 21.0 hold 5.0}
 set setup_scenes {slow slow_shift}
 set hold_scenes {fast fast_shift}
 set all_scenes {slow fast slow_shift fast_shift}
@@ -67,19 +67,41 @@ proc slack_summary {} {
     return $summary
 }
 
-# A closure run that already sits inside the guard band keeps its own
-# worst slack as the floor, so that the recovery makes nothing worse.
+# Each setup endpoint is held at the guard band, or at its own closure
+# slack where that is lower. One floor for the block, taken from its
+# worst path, would let every other endpoint fall to that path's slack.
 set closure_slack [slack_summary]
+set closure_endpoints {}
+foreach scene $setup_scenes {
+    foreach end [find_timing_paths -path_delay max -scenes $scene -group_path_count 100000 \
+                     -slack_max [dict get $guard setup]] {
+        dict set closure_endpoints $scene [get_full_name [get_property $end endpoint]] [get_property $end slack]
+    }
+}
+
+proc setup_floor {scene endpoint} {
+    set band [dict get $::guard setup]
+    if {[dict exists $::closure_endpoints $scene $endpoint]} {
+        return [expr {min($band, [dict get $::closure_endpoints $scene $endpoint])}]
+    }
+    return $band
+}
+
+# Hold keeps one floor, the band or the closure's worst where lower.
 set floor {}
 dict set floor setup [dict get $guard setup]
-foreach scene $setup_scenes {
-    dict set floor setup [expr {min([dict get $floor setup], [dict get $closure_slack $scene max])}]
-}
 dict set floor hold [dict get $guard hold]
 foreach scene $hold_scenes {
     dict set floor hold [expr {min([dict get $floor hold], [dict get $closure_slack $scene min])}]
 }
-puts "recovery: setup floor [dict get $floor setup] ps, hold floor [dict get $floor hold] ps"
+set held_below 0
+foreach scene $setup_scenes {
+    if {[dict exists $closure_endpoints $scene]} {
+        incr held_below [dict size [dict get $closure_endpoints $scene]]
+    }
+}
+puts "recovery: setup band [dict get $guard setup] ps, $held_below endpoints held at their closure slack below it,\
+    hold floor [dict get $floor hold] ps"
 
 # Leakage at the sign-off power corner (TT), read from Liberty: the
 # unconditional leakage_power group of each cell, or cell_leakage_power,
@@ -337,17 +359,22 @@ proc cell_slack {name} {
 # inputs, whose slew reaches the path through the cell's output
 proc failing_paths {} {
     set found {}
-    foreach {side scenes check} [list max $::setup_scenes setup min $::hold_scenes hold] {
-        set limit [dict get $::floor $check]
-        set seen {}
+    set searches {}
+    foreach scene $::setup_scenes {
+        lappend searches max $scene setup
+    }
+    lappend searches min $::hold_scenes hold
+    set seen {}
+    foreach {side scenes check} $searches {
         foreach end [find_timing_paths -path_delay $side -scenes $scenes -group_path_count 100000 \
-                         -slack_max $limit -sort_by_slack] {
+                         -slack_max [dict get $::floor $check] -sort_by_slack] {
             set slack [get_property $end slack]
             set endpoint [get_full_name [get_property $end endpoint]]
-            if {$slack >= $limit || [dict exists $seen $endpoint]} {
+            set limit [expr {$check eq "setup" ? [setup_floor $scenes $endpoint] : [dict get $::floor hold]}]
+            if {$slack >= $limit || [dict exists $seen $check,$endpoint]} {
                 continue
             }
-            dict set seen $endpoint 1
+            dict set seen $check,$endpoint 1
             set on {}
             foreach point [get_property $end points] {
                 set cell [get_cells -quiet -of_objects [get_property $point pin]]
@@ -484,10 +511,20 @@ foreach before $closure_layout after $recovered_layout {
         error "recovery: the layout changed beyond masters, first at [lindex $before 0]: $before against $after"
     }
 }
-foreach check {setup hold} side {max min} scenes [list $setup_scenes $hold_scenes] {
-    foreach scene $scenes {
-        if {[dict get $recovered_slack $scene $side] < [dict get $floor $check]} {
-            error "recovery: $check slack [dict get $recovered_slack $scene $side] ps at $scene is under the floor"
+foreach scene $hold_scenes {
+    if {[dict get $recovered_slack $scene min] < [dict get $floor hold]} {
+        error "recovery: hold slack [dict get $recovered_slack $scene min] ps at $scene is under the floor"
+    }
+}
+set recovered_endpoints {}
+foreach scene $setup_scenes {
+    foreach end [find_timing_paths -path_delay max -scenes $scene -group_path_count 100000 \
+                     -slack_max [expr {2 * [dict get $guard setup]}]] {
+        set endpoint [get_full_name [get_property $end endpoint]]
+        set slack [get_property $end slack]
+        dict set recovered_endpoints $scene $endpoint $slack
+        if {$slack < [setup_floor $scene $endpoint]} {
+            error "recovery: setup slack $slack ps at $endpoint ($scene) is under its floor [setup_floor $scene $endpoint] ps"
         }
     }
 }
@@ -511,7 +548,8 @@ proc ps {value} {
 
 set file [open $reports/passes.txt w]
 puts $file "# passes of the leakage recovery, slack in ps, standard-cell leakage at TT in uW"
-puts $file "# guard band setup [dict get $guard setup] hold [dict get $guard hold]; floor setup [ps [dict get $floor setup]] hold [ps [dict get $floor hold]]"
+puts $file "# guard band setup [dict get $guard setup] hold [dict get $guard hold]; setup floor by endpoint\
+    ($held_below endpoints at their closure slack below the band), hold floor [ps [dict get $floor hold]]"
 puts $file [format "%-5s %8s %6s %6s %10s %6s %10s %10s %10s %10s %8s" pass eligible tried kept taken_back rounds \
     setup_func setup_shift hold_func hold_shift leakage]
 puts $file [format "%-5s %8s %6s %6s %10s %6s %10s %10s %10s %10s %8.3f" closure - - - - - \
@@ -542,6 +580,23 @@ foreach scene $all_scenes {
     foreach side {max min} check {setup hold} {
         puts $file [format "%-6s %-5s %-6s %10s %10s" $mode $corner $check \
             [ps [dict get $closure_slack $scene $side]] [ps [dict get $recovered_slack $scene $side]]]
+    }
+}
+close $file
+
+# Setup endpoints within twice the band after the recovery, with their
+# closure slack and floor
+set file [open $reports/endpoints.txt w]
+puts $file "# setup endpoints under [expr {2 * [dict get $guard setup]}] ps after the recovery, slack in ps"
+puts $file [format "%-10s %10s %10s %10s  %s" scene closure floor recovered endpoint]
+foreach scene $setup_scenes {
+    if {![dict exists $recovered_endpoints $scene]} {
+        continue
+    }
+    foreach {endpoint slack} [lsort -stride 2 -index 1 -real [dict get $recovered_endpoints $scene]] {
+        set closure [expr {[dict exists $closure_endpoints $scene $endpoint] ? \
+            [ps [dict get $closure_endpoints $scene $endpoint]] : ">[dict get $guard setup]"}]
+        puts $file [format "%-10s %10s %10s %10s  %s" $scene $closure [ps [setup_floor $scene $endpoint]] [ps $slack] $endpoint]
     }
 }
 close $file
