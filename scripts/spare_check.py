@@ -391,6 +391,7 @@ def coverage(targets, names, spares_by_kind, clusters, reach):
     column = {number: index for index, number in enumerate(numbers)}
     removal = np.zeros(len(numbers))
     removal_kind = [""] * len(numbers)
+    full_mix = np.zeros(len(targets))
     for kind, spares in spares_by_kind.items():
         if not spares:
             report(False, "coverage %s" % kind, "no spare of this kind in the layout")
@@ -401,6 +402,7 @@ def coverage(targets, names, spares_by_kind, clusters, reach):
             np.minimum(nearest[column[number]], distance, out=nearest[column[number]])
         best = nearest.min(axis=0)
         owner = nearest.argmin(axis=0)
+        np.maximum(full_mix, best, out=full_mix)
         worst = int(best.argmax())
         cell_x, cell_y = targets[worst]
         spare = min(spares, key=lambda entry: abs(entry[2] - cell_x) + abs(entry[3] - cell_y))
@@ -433,7 +435,8 @@ def coverage(targets, names, spares_by_kind, clusters, reach):
             if left > removal[index]:
                 removal[index] = left
                 removal_kind[index] = kind
-    return [("spare_%s" % number, removal[index], removal_kind[index]) for index, number in enumerate(numbers)]
+    removals = [("spare_%s" % number, removal[index], removal_kind[index]) for index, number in enumerate(numbers)]
+    return removals, full_mix
 
 
 def main():
@@ -446,6 +449,8 @@ def main():
     parser.add_argument("--report", help="copy of the results")
     parser.add_argument("--map", help="clusters with their centres and kinds")
     parser.add_argument("--removals", help="worst distance left with each cluster removed, farthest first")
+    parser.add_argument("--units", help="instance and unit on each line, as the leakage recovery writes them")
+    parser.add_argument("--unit-table", help="reach of the full spare mix from each unit's cells")
     args = parser.parse_args()
 
     try:
@@ -521,7 +526,7 @@ def run(args):
         for key, name in members.items():
             if key != "tie" and spares[name]["master"] == kinds[key[0]][0]:
                 spares_by_kind[key[0]].append((name, number, *spares[name]["centre"]))
-    removals = coverage(targets, names, spares_by_kind, clusters, args.reach)
+    removals, full_mix = coverage(targets, names, spares_by_kind, clusters, args.reach)
 
     # counts, area and leakage
     by_kind = {kind: 0 for kind in kinds}
@@ -554,12 +559,47 @@ def run(args):
 
     if args.map:
         write_map(args.map, args.def_file, clusters, spares, kinds, tie_master)
+    if args.units:
+        write_units(args.units, args.unit_table, names, full_mix)
     if args.removals:
         with open(args.removals, "w") as table:
             table.write("# cluster, and the farthest nearest spare (um, kind) with it removed\n")
             table.write("# reach_um %.1f\n" % args.reach)
             for name, distance, kind in sorted(removals, key=lambda entry: -entry[1]):
                 table.write("%s %.2f %s\n" % (name, distance, kind))
+
+
+def write_units(units_file, path, names, full_mix):
+    """For each unit, how far its cells reach for the nearest spare of every
+    kind: the mean and the worst over its cells, farthest mean first."""
+    unit_of = {}
+    for line in Path(units_file).read_text().splitlines():
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split()
+        if len(fields) != 2:
+            raise Unreadable("units", "%s: unreadable line: %s" % (units_file, line))
+        unit_of[fields[0]] = fields[1]
+    reach = {}
+    missing = []
+    for name, distance in zip(names, full_mix):
+        unit = unit_of.get(name.replace("\\", ""))
+        if unit is None:
+            missing.append(name)
+            continue
+        reach.setdefault(unit, []).append(distance)
+    if missing:
+        raise Unreadable("units", "%d cells without a unit in %s: %s" % (len(missing), units_file, listed(missing)))
+    rows = ["# reach of the full spare mix from each unit's cells: the farthest of the nearest spares of",
+            "# every kind, in um, mean and worst over the unit's cells",
+            "%-14s %7s %8s %8s" % ("unit", "cells", "mean", "worst")]
+    for unit, distances in sorted(reach.items(), key=lambda item: -np.mean(item[1])):
+        rows.append("%-14s %7d %8.2f %8.2f" % (unit, len(distances), np.mean(distances), np.max(distances)))
+    if path:
+        Path(path).parent.mkdir(parents=True, exist_ok=True)
+        Path(path).write_text("\n".join(rows) + "\n")
+    for row in rows[2:]:
+        say("INFO units " + row)
 
 
 def write_map(path, def_file, clusters, spares, kinds, tie_master):

@@ -21,7 +21,8 @@ spare-check:
 
 spare-check-recovered:
 	@$(SPARE_CHECK) --def $(ECO_DIR)/final.def --report $(ECO_REPORT_DIR)/spare_check.txt \
-		--map $(ECO_REPORT_DIR)/spare_map.txt
+		--map $(ECO_REPORT_DIR)/spare_map.txt --units $(ECO_REPORT_DIR)/units.txt \
+		--unit-table $(ECO_REPORT_DIR)/spare_units.txt
 
 # The cluster whose removal leaves a cell farthest from its nearest spare,
 # its instances and its tie net taken out, with the section counts kept
