@@ -3,6 +3,9 @@
 # spatial transform multiply-accumulates a cycle: 8 or 4
 SPATIAL_MACS ?= 4
 THREADS ?= 8
+
+# checks that one sign-off run makes side by side
+SIGNOFF_JOBS ?= 6
 USE_SLVT ?= 0
 
 # clk period in ps that the layout is built against: the faster grade's.
@@ -45,6 +48,7 @@ export THREADS USE_SLVT CLK_PERIOD_PS PLATFORM_DIR REPORT_DIR
 
 include tools/flow.mk
 include eco/eco.mk
+include eco/metal.mk
 include flow/handoff.mk
 
 .PHONY: all synth floorplan pdn scan place ci ci-flow equivalence early early-fast signoff-ci-fast unit-tests \
@@ -191,18 +195,18 @@ picture-final: $(FLOW_DIR)/7_finish.stamp
 
 # every sign-off check on the final layout of this build folder
 signoff-full: $(FLOW_DIR)/8_gds.stamp
-	signoff run signoff/prach.toml -j 6 -D build=$(BUILD) --out $(BUILD)/signoff $(RECORD) $(RELEASE)
+	signoff run signoff/prach.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff $(RECORD) $(RELEASE)
 
 # every sign-off check on the leakage recovery of this build folder
 signoff-vt: $(ECO_DIR)/gds.stamp
-	signoff run signoff/prach_vt.toml -j 6 -D build=$(BUILD) --out $(BUILD)/signoff-vt $(RECORD) $(RELEASE)
+	signoff run signoff/prach_vt.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff-vt $(RECORD) $(RELEASE)
 
 # the same two layouts at the faster grade's 813.8 ps
 signoff-fast: $(FLOW_DIR)/8_gds.stamp
-	signoff run signoff/prach_fast.toml -j 6 -D build=$(BUILD) --out $(BUILD)/signoff-fast $(RECORD) $(RELEASE)
+	signoff run signoff/prach_fast.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff-fast $(RECORD) $(RELEASE)
 
 signoff-fast-vt: $(ECO_DIR)/gds.stamp
-	signoff run signoff/prach_fast_vt.toml -j 6 -D build=$(BUILD) --out $(BUILD)/signoff-fast-vt $(RECORD) $(RELEASE)
+	signoff run signoff/prach_fast_vt.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff-fast-vt $(RECORD) $(RELEASE)
 
 # hold-repair cells of the final layout by the pin class they feed, beside
 # the layouts named in HOLD_AGAINST (netlists or DEFs of earlier runs)
