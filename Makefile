@@ -193,6 +193,13 @@ picture-final: $(FLOW_DIR)/7_finish.stamp
 		$(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/picture_final.log 2>&1
 	@ls -l $(FLOW_DIR)/final.png
 
+# picture of the recovered layout with the spare clusters highlighted
+.PHONY: picture-spares
+picture-spares: $(ECO_DIR)/eco.stamp
+	PICTURE_SPARES=1 PICTURE_DEF=$(ECO_DIR)/final.def PICTURE_PNG=$(abspath $(ECO_DIR))/spares.png PICTURE_WIDTH=1600 \
+		$(PICTURE_RUN) flow/picture.tcl > $(ECO_DIR)/picture_spares.log 2>&1
+	@ls -l $(ECO_DIR)/spares.png
+
 # every sign-off check on the final layout of this build folder
 signoff-full: $(FLOW_DIR)/8_gds.stamp
 	signoff run signoff/prach.toml -j $(SIGNOFF_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff $(RECORD) $(RELEASE)

@@ -12,7 +12,7 @@ Ports
 =======================  ===  =====  ======  ===============================================
 port                     dir  width  clock   description
 =======================  ===  =====  ======  ===============================================
-``clk``                  in   1              compute clock, 904 ps or 813.8 ps or 813.8 ps
+``clk``                  in   1              compute clock, 904 ps or 813.8 ps
 ``rst_n``                in   1      async   compute reset, active low
 ``hclk``                 in   1              fabric clock, 2.0 ns
 ``hresetn``              in   1      hclk    fabric reset, active low, released on ``hclk``

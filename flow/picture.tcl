@@ -66,5 +66,11 @@ if {[info exists ::env(PICTURE_FLOORPLAN)]} {
     set y1 [expr {max([lindex $lines 2], [lindex $lines 5])}]
     lappend picture [list gui::add_ruler $x $y0 $x $y1 "IFFT delay lines"]
 }
+# The spares picture hides the routing and highlights every spare cell.
+if {[info exists ::env(PICTURE_SPARES)]} {
+    lappend picture {gui::set_display_controls "Nets/*" visible false} \
+        {gui::set_display_controls "Misc/Instances/Names" visible false} \
+        {select -type Inst -name spare_* -highlight 1}
+}
 lappend picture [list save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)]
 gui::show [join $picture "; "] false

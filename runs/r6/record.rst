@@ -7,7 +7,7 @@ recovery (run V4), the hand-off views and the sign-off command on the
 closure at 904 ps. The make was then stopped and the other three sign-off
 configurations were started by hand beside each other (``make signoff-fast
 signoff-vt signoff-fast-vt RECORD=--record``, one make each), followed by
-``make own-checks own-checks-vt``, so that they fitted the session. The
+``make own-checks own-checks-vt``. The
 flow from the clock tree to the views took about 4 minutes, and each
 sign-off run 55 to 70 minutes with three running at once.
 
