@@ -271,6 +271,83 @@ and the tone buffers are function and stay. The scan flip-flops' inverted
 outputs are not a lever either, since the registers keep their polarity for
 equivalence.
 
+Spare cells
+-----------
+
+Release 1.4 puts clusters of spare cells into the base layers, so that a
+functional or timing fix found after the base masks are made can be done in
+metal alone (*Metal-only ECO* below). Placement adds them after global
+placement (``flow/spares.tcl``). Each cluster holds the kinds that a
+control or datapath fix needs most, all RVT, so that a fix adds no leakage:
+
+=================  ========  =============================================
+kind               count     cell
+=================  ========  =============================================
+flip-flop          2         ``DFFHQNx1`` (no scan input, output QN)
+inverter           4         ``INVx2``
+buffer             2         ``BUFx4``
+NAND2, NOR2        2 each    ``NAND2x1``, ``NOR2x1``
+AOI22, OAI22       1 each    ``AOI22x1``, ``OAI22x1``
+XOR2, XNOR2        1 each    ``XOR2x1``, ``XNOR2x1``
+tie-low            1         ``TIELOx1``
+=================  ========  =============================================
+
+The tie cell's net (``spare_NNN_low``) holds every input of its cluster,
+the flip-flops' clock and data included, and every output stays open.
+The gates and the tie cell are dont_touch, so that repair, hold fixing and
+the recovery leave them alone. The flip-flops are not, because the clock
+tree builder stops at a dont_touch flip-flop. Their clock pins sit on a tie
+net, so the tree leaves them out, and since the chains are stitched before
+placement no spare joins a scan chain. They have no clock, so placement
+writes its unconstrained-endpoint report before the clusters exist
+(design review R-26). A change list clears dont_touch on each spare it
+rewires.
+
+From every standard cell the nearest spare of each kind must lie within
+25 um, Manhattan. A square grid of pitch p leaves at most p from any point
+to its nearest node. A cluster spreads over three rows and about 3 um, and
+legalizing moves its cells a little further, so the grid pitch is 22 um,
+which leaves 3 um of the bound for both. The grid is centred on the die (17
+by 6 nodes), and the 51 nodes that fall on rows clear of the macros and
+their halos take a cluster. The pin channels between the banks have no rows
+and need no cover. Points every 1 um along every fourth row then show the
+pockets that lie more than 22 um from every node, beside the macros' edges
+and the register files, and each takes a cluster at its farthest point,
+nine in all. Run P7 places 60 clusters, 1,020 spare cells in 123.4 um2
+(1.3% of the cell area), with 0.151 uW of leakage at TT. In the recovered
+layout (run V5) the farthest cell reaches 22.3 um for its nearest AOI22
+and 21.7 to 22.3 um for the other kinds. Taking out any one of 43 of the
+60 clusters would leave a cell beyond 25 um (run P7), so the grid has
+little to spare.
+
+``make spare-check`` measures this on a DEF, and ``make signoff`` runs it on
+both layouts beside the own checks: every cluster complete, every spare
+input on its own tie cell, every output open, the reach of each kind, and
+the counts, area and leakage. It fails on a copy with one cluster removed
+and on one with a spare input moved to another cluster's tie net
+(``make spare-check-fails``, in CI on the placed layout). On the recovered
+layout it also gives each unit's reach for the full mix (the farthest of
+the nearest spares of every kind, averaged over the unit's cells). The
+accumulator reaches farthest, 13.3 um on average, and the bus registers
+least, 8.8 um.
+
+The map below gives each cluster by number with its centre in um (x, y)
+from the spare check's map of run V5. Every cluster holds the full mix.
+
+====================  ====================  ====================  ====================  ====================  ====================
+``000`` 14.8, 7.4     ``010`` 32.5, 95.3    ``020`` 142.5, 95.2   ``030`` 252.8, 95.2   ``040`` 318.4, 7.4    ``050`` 362.5, 117.3
+``001`` 14.2, 29.4    ``011`` 32.5, 117.3   ``021`` 142.5, 117.3  ``031`` 252.2, 117.4  ``041`` 318.5, 29.3   ``051`` 277.6, 40.3
+``002`` 13.5, 51.0    ``012`` 54.7, 95.4    ``022`` 164.4, 95.2   ``032`` 274.6, 95.2   ``042`` 318.6, 51.2   ``052`` 324.5, 106.1
+``003`` 13.4, 73.3    ``013`` 54.5, 117.3   ``023`` 164.5, 117.3  ``033`` 274.5, 117.3  ``043`` 340.5, 7.2    ``053`` 278.3, 0.8
+``004`` 12.9, 95.2    ``014`` 76.5, 95.2    ``024`` 186.5, 95.3   ``034`` 296.5, 7.2    ``044`` 340.5, 29.3   ``054`` 277.6, 66.4
+``005`` 15.6, 117.5   ``015`` 76.6, 117.3   ``025`` 186.5, 117.2  ``035`` 296.4, 29.3   ``045`` 340.5, 51.2   ``055`` 310.2, 84.4
+``006`` 32.5, 7.2     ``016`` 98.4, 95.2    ``026`` 208.4, 95.3   ``036`` 296.8, 51.4   ``046`` 340.4, 73.3   ``056`` 283.2, 18.6
+``007`` 32.5, 29.3    ``017`` 98.4, 117.3   ``027`` 208.5, 117.3  ``037`` 296.9, 73.2   ``047`` 340.6, 94.9   ``057`` 353.1, 40.3
+``008`` 32.4, 51.1    ``018`` 120.5, 95.2   ``028`` 230.4, 95.4   ``038`` 296.6, 95.4   ``048`` 340.5, 117.5  ``058`` 353.0, 63.0
+``009`` 32.8, 73.0    ``019`` 120.5, 117.3  ``029`` 230.4, 117.2  ``039`` 296.7, 117.3  ``049`` 362.6, 95.2   ``059`` 353.0, 17.8
+====================  ====================  ====================  ====================  ====================  ====================
+
+
 Leakage recovery
 ----------------
 
@@ -296,8 +373,8 @@ pass, and every swap on a path that falls below the guard band is taken back,
 the cheapest first. A cell taken back twice stays at LVT, and the recovery
 stops when no candidate is left.
 
-The guard band is 10 ps of setup and 5 ps of hold against the recovery's own
-timing, which reads the closure's parasitics. In runs R2 and R3 the flow's
+Up to release 1.3 the guard band was 10 ps of setup and 5 ps of hold against
+the recovery's own timing, which reads the closure's parasitics. In runs R2 and R3 the flow's
 last timing was 13.1 and 9.2 ps more pessimistic than sign-off on setup at SS,
 and 0.0 and 0.3 ps more optimistic on hold at FF. In run R4 the pairs are
 8.7 ps (setup) and 2.2 ps (hold), and in run R5 10.0 ps (setup) and 1.3 ps
@@ -345,8 +422,24 @@ with 2.1 ps to spare. Trials T4 and T5 reran the recovery with bands of
 14 and 21 ps: sign-off then reads +4.3 and +16.0 ps at SS on the same path,
 for 0.16 and 0.38 uW more leakage. A band of 21 ps, 10 ps at sign-off on
 top of the 10.6 ps that the two extractions differ by on the worst long
-wire, is the one to use in the next recovery; release 1.3 keeps run V4's
-10 ps.
+wire, is the one that release 1.4 uses.
+
+The recovery of release 1.3 also took one setup floor for the whole block,
+the smaller of the band and the closure's worst slack in the flow. With a
+closure whose worst path reads 15 ps, every other endpoint, the bank select
+included, could then fall to 15 ps in the flow and about 4 ps at sign-off
+(design review R-30). Release 1.4 holds each endpoint at the band, or at its
+own closure slack where that is lower, and the recovery's report
+``endpoints.txt`` lists every endpoint within twice the band with its
+closure slack, floor and recovered slack. In run V5 two endpoints of the
+detector's squares were under the band at closure (18.37 and 19.11 ps) and
+kept it (18.44 and 19.57 ps). The endpoints that ``make extraction-compare``
+ranks worst on V5 are three channel word bits of the beam store
+(``channel_word_0[153]``, ``[18]`` and ``[82]``), which keep 32.3, 28.3
+and 27.6 ps in the recovery's timing and read 16.6, 17.1 and 18.2 ps at
+sign-off, and the bank select's worst bit (``corr_select[28]``) keeps
+22.0 ps. Sign-off reads V5's worst setup path at SS at 813.8 ps at
++16.2 ps, against V4's +2.1 ps, with 1.1789 mW of leakage at TT.
 
 All four configurations hold the standard cells' part of the workload power
 (``power_mw - macro_power_mw``) as a goal: at most 21.0 mW at 904 ps, and at
