@@ -88,6 +88,24 @@ if {[llength $faults]} {
     error "metal ECO: [llength $faults] changes beyond connections, which a metal-only change can't make"
 }
 
+# A renamed spare's pins are recorded under its new name on the nets it
+# stays on. Otherwise its supply pins would read as moved, and the supply
+# nets as rewired.
+dict for {name new_name} $renamed {
+    foreach iterm [[$block findInst $new_name] getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![dict exists $nets_before [$net getName]]} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        set pins [dict get $nets_before [$net getName]]
+        set index [lsearch -exact $pins $name/$pin]
+        if {$index >= 0} {
+            dict set nets_before [$net getName] [lreplace $pins $index $index $new_name/$pin]
+        }
+    }
+}
+
 # nets whose pins changed, and what changed on each
 set changed {}
 set changes [open $reports/changes.txt w]
