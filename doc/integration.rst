@@ -348,6 +348,88 @@ from the spare check's map of run V5. Every cluster holds the full mix.
 ====================  ====================  ====================  ====================  ====================  ====================
 
 
+Metal-only ECO
+--------------
+
+A fix found once the base layers are made is done on a copy of the
+recovered layout with the spares and metal alone, by ``make metal-eco
+ECO=NAME``. Qualifications E1 (a timing change) and E2 (a rehearsal of a
+functional change) ran it on run V5; their records give each step's
+output. The procedure, as they ran it:
+
+1. Build the recovered layout (``make`` through ``build/eco/gds.stamp``),
+   or copy a build of it, and work on a branch of the release commit.
+2. Find the change. For timing: ``make extraction-compare`` ranks the
+   endpoints by sign-off's slack, and the routed netlist
+   (``build/eco/final.v``) with the DEF's places shows each endpoint's
+   chain of buffers and where its driver and loads lie. For a function:
+   write the RTL change as a patch on the release RTL
+   (``eco/metal/NAME.patch``); ``make metal-synth ECO=NAME`` synthesizes a
+   patched copy in ``build/metal/NAME/`` as the base flow does. Compare the
+   changed registers' fan-in cones in the patched netlist with the routed
+   netlist, and find nets that already carry the terms the new cone needs
+   (in E2 the old next state and the reset term).
+3. Pick spares. ``make spare-check`` on ``build/eco/final.def`` gives the
+   spare map and each unit's reach. Take the nearest spare of each kind to
+   the loads (E1 took inverters 6 and 2 um from the registers; E2 a
+   flip-flop and a NOR2 of one cluster beside the accumulator's control
+   register).
+4. Write the change list ``eco/metal/NAME.tcl`` in OpenROAD's database
+   commands: clear dont_touch on each spare and tie net it rewires, take
+   the spare's inputs off its tie net, disconnect and connect pins, create
+   new nets where needed, and put every cell taken out of a chain back
+   with its input on the nearest cluster's tie net and its output open. A
+   spare flip-flop that stands for a new register takes the register's
+   name (``rename``), so that equivalence pairs the two. Keep polarity:
+   the spare flip-flops give QN only, and an inverter replaces an odd
+   number of inverting stages.
+5. Run ``make metal-eco ECO=NAME``. Its first step applies the list and
+   stops if any cell was added, removed, moved, turned, unfixed or given
+   another master, or if a port changed, and it writes every changed net
+   with the pins taken off and put on (``reports/changes.txt``). The
+   changed nets lose their wires. The next step reads the patched DEF in a
+   scratch session, turns every other net's wires, the clock nets
+   included, into special wiring that the router only avoids, and routes
+   the changed nets alone on the flow's layers, stopping on any router
+   violation or unrouted net. A script splices their wiring into the
+   patched DEF, and the finish step reads it back, checks that no filler
+   is needed, runs the router's rule check and a wiring check, and writes
+   the database, DEF and netlist. Then the GDS, the parasitics of both
+   corners with the flow's timing (``reports/timing.txt``) and the views,
+   one corner a session. E1's make took 38 s and E2's 44 s.
+6. Write the sign-off configuration of the ECO: the entries of
+   ``signoff/prach_fast_vt.toml`` with the layout of
+   ``build/metal/NAME/``, and ``[frozen]`` against ``build/eco/final.def``
+   keeping the base layers, placement, ports, pins, pin order and outline,
+   with the layers V7 to M9 unchanged. A timing change keeps logic and the
+   clock tree too, and compares with the base synthesis. A functional
+   change names the patched copy's design file
+   (``build/metal/NAME/design_fast.json``, design review R-29) and
+   synthesis, and excepts a renamed spare from the placement item, since
+   the check reads it as removed.
+7. Run the whole sign-off on it (E1: SIGNOFF PASS; a new configuration
+   needs ``--record`` once for its row in ``runs/signoff.csv``), or, for a
+   rehearsal, sign-off's logic, timing, layout and decks groups (E2), and
+   the changed unit's bench on the patched copy (``eco/metal/e2_bench.sh``
+   on E2's branch).
+
+What the stage can't do:
+
+- more spares of one kind than the clusters within reach hold: each
+  cluster has two flip-flops, four inverters, two buffers, two NAND2, two
+  NOR2 and one each of AOI22, OAI22, XOR2 and XNOR2, and any cell lies
+  within about 22 um of one cluster only. A wider change takes spares from
+  farther clusters, with longer wires, or needs the base layers again;
+- a new macro pin or block port, a change of a macro, or any change of the
+  base layers (a new cell, a larger drive, a Vt swap, a moved cell);
+- hold repair by delay cells: there are no spare delay cells, only
+  buffers and inverters;
+- a scan chain through a spare flip-flop: the spares have no scan input,
+  so a new register is left out of the chains, and the chain lengths stay;
+- keep a clock net's non-default spacing next to a changed net: the
+  scratch session holds the clock wires as special wiring at the LEF's
+  spacing, and sign-off's routing check judges them so too.
+
 Leakage recovery
 ----------------
 

@@ -31,6 +31,10 @@ R6     eb71653  routed       +24.7   0        +11.9   0         0      46,304 di
 V4     eb71653  recovery     +2.1    0        +11.8   0         0      46,304 die  59,160
 T4     35960d0  recovery     +4.3             +11.8                    46,304 die  59,160
 T5     c2688fd  recovery     +16.0            +11.8                    46,304 die  59,160
+P7     fbfcb1f  placement    +31.1   0        +30.8                    26,773      59,038
+R7     fbfcb1f  routed       +23.7   0        +9.5    0         0      46,304 die  60,014
+V5     fbfcb1f  recovery     +16.2   0        +9.4    0         0      46,304 die  60,014
+E1     93008c6  metal ECO    +16.3   0        +9.4    0         0      46,304 die  60,014
 =====  =======  ===========  ======  =======  ======  ========  =====  ==========  ======
 
 The sign-off command's own table of figures is ``runs/signoff.csv``, written
@@ -60,6 +64,14 @@ and trial T1 of release 1.2 (the scan enable's slew) is in R5's. Release
 the endpoint table that chose the fixes), T3 (pipeline stages in the
 correlator and the detector, left out), and T4 and T5 (the recovery's guard
 band at 14 and 21 ps, after the release's sign-off of V4; record ``t4``).
+
+Release 1.4 (runs P7, R7 and V5, the spare cells and the recovery's
+floor by endpoint) has its own (``release-1.4``), the sign-off of commit
+fbfcb1f from a clean checkout on all four configurations. In the flow's
+own timing R7 and V5 read +18.4 ps at SS. Qualification E1 (branch ``trial-e1``) is a
+timing change on V5 by the metal-only ECO stage, and E2 (branch
+``trial-e2``) a rehearsal of a functional metal fix, never merged, with a
+record (``e2``) and no row.
 
 Runs that judge one part of a layout rather than build one have a record
 but no row: ``ir1`` compares the flow's static drop analysis with sign-off's
