@@ -594,9 +594,10 @@ clocks stay ideal and the budgets count from the clock ports.
 Timing at the top
 ~~~~~~~~~~~~~~~~~
 
-These figures come from the hand-off views of release 1.3, which are those
-of run V4's recovered layout written at 813.8 ps, and from sign-off of runs
-R6 and V4. From the views, each figure is the table entry at the smallest
+These figures come from the hand-off views of release 1.4, which are those
+of run V5's recovered layout written at 813.8 ps, and from sign-off of runs
+R7 and V5 (the first release run of commit fbfcb1f). Release 1.3's views
+of V4 gave a minimum period of 803.8 ps at SS. From the views, each figure is the table entry at the smallest
 transition and the load nearest 4 fF, as a range over the bits and both
 edges. Latency, clock-to-output and setup and hold at the ports count from
 the edge at the ``clk`` port.
@@ -604,14 +605,14 @@ the edge at the ``clk`` port.
 =================================================  ===============  ===============
 figure                                             SS               FF
 =================================================  ===============  ===============
-``clk`` latency, port to registers (views)         245 to 443 ps    161 to 278 ps
-``clk`` mean arrival at registers (sign-off)       396 ps           243 ps
-``hclk`` mean arrival at registers (sign-off)      179 ps           100 ps
-``m_axis_tdata`` clock-to-output                   486 to 566 ps    283 to 318 ps
-``s_axis_tdata`` setup                             -147 to -97 ps   -118 to -104 ps
-``s_axis_tdata`` hold                              205 to 236 ps    160 to 176 ps
-``clk`` minimum period                             803.8 ps         519.8 ps
-hold slack inside the block (sign-off)             +32.4 ps         +11.9 ps
+``clk`` latency, port to registers (views)         211 to 431 ps    147 to 264 ps
+``clk`` mean arrival at registers (sign-off)       382 ps           236 ps
+``hclk`` mean arrival at registers (sign-off)      210 ps           119 ps
+``m_axis_tdata`` clock-to-output                   493 to 573 ps    288 to 322 ps
+``s_axis_tdata`` setup                             -151 to -99 ps   -121 to -105 ps
+``s_axis_tdata`` hold                              206 to 245 ps    161 to 175 ps
+``clk`` minimum period                             795.4 ps         490.1 ps
+hold slack inside the block (sign-off)             +30.6 ps         +9.4 ps
 =================================================  ===============  ===============
 
 The early ``clk`` latency of the views is that of the macros' clock pins,
@@ -619,11 +620,11 @@ which the tree clocks 30 to 100 ps ahead of the registers (*Size*).
 
 The port budgets of the specification (*Port budgets*) count from the mean
 clock arrival at the block's registers. The top's tree must therefore reach
-the ``clk`` port early by the block's own latency, 396 ps at SS and 243 ps at
+the ``clk`` port early by the block's own latency, 382 ps at SS and 236 ps at
 FF, so that the block's registers are clocked with those of the front end and
-the packetizer, and ``hclk`` early by 179 ps and 100 ps. The sign-off figures
+the packetizer, and ``hclk`` early by 210 ps and 119 ps. The sign-off figures
 include the x4 buffer that drives each port in the block's constraints. The
-latency moves by 153 ps between the corners, so a top tree that is balanced
+latency moves by 146 ps between the corners, so a top tree that is balanced
 at SS must be checked again at FF.
 
 The model's minimum period of ``clk`` is the period of the constraints it
@@ -633,12 +634,14 @@ than sign-off. It carries the block's 27 ps of setup uncertainty and the
 common path credit, as the timer applies them. Release 1.2's model gave
 894.0 ps because run V3's recovery stopped at its 10 ps guard band at
 904 ps (904 - 10.0), not because of the SRAMs or the credit. Release 1.3's
-model, written at 813.8 ps on V4, gives 803.8 ps (813.8 - 10.0), so a top
-level at either grade can take the block from it. The paths through the
+model, written at 813.8 ps on V4, gave 803.8 ps (813.8 - 10.0). Release
+1.4's, written on V5, gives 795.4 ps (813.8 - 18.4, the recovery's worst
+path at its 21 ps band or its own closure slack), so a top level at either
+grade can take the block from it. The paths through the
 SRAMs rest on typical-only views, so the figure is an estimate.
 
-The block leaves 11.9 ps of hold at FF, on a scan input of the beam
-store's write data. The models hold only the arcs at the ports, so the top
+The block leaves 9.4 ps of hold at FF (V5), on a scan input of the
+spatial unit's partial product registers. The models hold only the arcs at the ports, so the top
 must time the block flat (its netlist and the SPEF of each corner) at FF
 with the top's own clock tree, and drive ``clk`` and ``hclk`` with at least
 an x4 buffer, as the block was closed with that slew.
@@ -668,7 +671,9 @@ strap of each rail, and the 64 x 64 file had half the M4 to M5 vias and
 13.4 mV of drop (1.91%, run V3). They now sit at 313.200 um under two, with
 36 ``VDD`` and 38 ``VSS`` two-cut vias at the 64 x 64 file. Run R6 reads
 1.59% (11.1 mV) at 813.8 ps and 1.48% (10.3 mV) at 904 ps, fed from every
-M9 strap, and run V4 reads 1.59% (11.1 mV) at 813.8 ps. The worst point is still at that file,
+M9 strap, and run V4 reads 1.59% (11.1 mV) at 813.8 ps. Release 1.4's
+runs R7 and V5 read the same, 1.59% (11.1 mV) at 813.8 ps and 1.48% at
+904 ps. The worst point is still at that file,
 whose power the specification fixes, and the drop is read at each grade's
 own workload because the cells' power rises with the clock. The top's drop
 up to the straps adds to the block's, so the top has 1.41% of the
