@@ -34,6 +34,43 @@ spare's are; the emptied net ``net15742`` is removed. So two spares were
 used, both inverters; the polarity of each chain is kept (an inverter and
 a buffer become one inverter, two buffers and an inverter one inverter).
 
+The change list's edits, after its helper ``move_pin`` (which disconnects
+a pin and connects it to the named net, or leaves it open), as run:
+
+.. code-block:: tcl
+
+   # spares and tie nets taken into use
+   foreach name {spare_051_inv_0 spare_053_inv_0} {
+       [$block findInst $name] setDoNotTouch 0
+   }
+   foreach name {spare_022_low spare_051_low spare_053_low} {
+       [$block findNet $name] setDoNotTouch 0
+   }
+
+   # A cell taken out of a chain stays where it is, with its input on the
+   # nearest cluster's tie net and its output open, as a spare's are.
+
+   # channel_word_0[153]: load_slew16966 drives load_slew16969, past the two
+   # buffers 25 um apart between them
+   move_pin load_slew16969 A net15740
+   move_pin load_slew16968 Y ""
+   move_pin load_slew16967 A spare_022_low
+   odb::dbNet_destroy [$block findNet net15742]
+
+   # channel_word_0[82]: spare_051_inv_0, 6 um above the register, for
+   # rebuffer11382 and rebuffer16370, which took the wire 34 um below it and back
+   move_pin spare_051_inv_0 A net15758
+   move_pin rebuffer11382 A spare_053_low
+   move_pin rebuffer16370 Y ""
+   move_pin spare_051_inv_0 Y net15263
+
+   # channel_word_0[18]: spare_053_inv_0 for rebuffer11127, rebuffer11129 and
+   # rebuffer11128 beside the register
+   move_pin spare_053_inv_0 A net14412
+   move_pin rebuffer11127 A spare_053_low
+   move_pin rebuffer11128 Y ""
+   move_pin spare_053_inv_0 Y net11128
+
 The stage's report of connections (``reports/changes.txt``):
 
 .. code-block:: none
