@@ -67,7 +67,8 @@ band at 14 and 21 ps, after the release's sign-off of V4; record ``t4``).
 
 Release 1.4 (runs P7, R7 and V5, the spare cells and the recovery's
 floor by endpoint) has its own (``release-1.4``), the sign-off of commit
-fbfcb1f from a clean checkout on all four configurations. In the flow's
+fbfcb1f from a clean checkout on all four configurations, which rebuilt
+R7 and V5 byte for byte, with four further DRC draws on V5. In the flow's
 own timing R7 and V5 read +18.4 ps at SS. Qualification E1 (branch ``trial-e1``) is a
 timing change on V5 by the metal-only ECO stage, and E2 (branch
 ``trial-e2``) a rehearsal of a functional metal fix, never merged, with a

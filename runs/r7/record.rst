@@ -164,5 +164,6 @@ are added after synthesis, so the cause is not in the design's change;
 it was not traced in this run, and is listed under *Open items* in the
 README.
 
-Not checked: the DRC deck's windows that this run's seed did not draw, and
+Not checked: the DRC deck's windows that neither this run's draw nor the
+four further draws of the release record reached (266 of 494), and
 the macros' timing beyond their typical-only views.
