@@ -34,7 +34,7 @@ spare's are; the emptied net ``net15742`` is removed. So two spares were
 used, both inverters; the polarity of each chain is kept (an inverter and
 a buffer become one inverter, two buffers and an inverter one inverter).
 
-The change list's edits, after its helper ``move_pin`` (which disconnects
+The change list's edits, after its procedure ``move_pin`` (which disconnects
 a pin and connects it to the named net, or leaves it open), as run:
 
 .. code-block:: tcl

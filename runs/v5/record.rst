@@ -77,7 +77,7 @@ spare cells, area, leakage (TT)     none           1,020, 123.35 um2, 0.151 uW
 worst reach to a spare              none           22.33 um (AOI22)
 ==================================  =============  =============  =============  =============
 
-The issue's bar for setup at SS at 813.8 ps after the recovery is at least
+Release 1.4's target for setup at SS at 813.8 ps after the recovery is at least
 +10 ps at sign-off: V5 reads +16.2 ps, on
 ``u_detector.g_window[15].in_window_2``. The leakage budget is 1.1874 mW
 and V5 has 1.1789 mW. In the flow's Liberty sum the recovered cells leak
