@@ -139,7 +139,7 @@ gds: $(FLOW_DIR)/8_gds.stamp
 views: $(FLOW_DIR)/9_views.stamp
 
 $(FLOW_DIR)/5_cts.stamp: $(FLOW_DIR)/4_place.stamp FORCE
-	$(call stage,$@,$< $(LAYOUT_CORNERS) flow/cts.tcl flow/clock_report.tcl flow/gate_report.tcl,\
+	$(call stage,$@,$< $(LAYOUT_CORNERS) flow/cts.tcl flow/clock_report.tcl flow/port_registers.tcl flow/gate_report.tcl,\
 		USE_SLVT=$(USE_SLVT) CLK_PERIOD_PS=$(CLK_PERIOD_PS),\
 		DB_IN=$(FLOW_DIR)/4_place.odb DB_OUT=$(FLOW_DIR)/5_cts.odb DEF_OUT=$(FLOW_DIR)/5_cts.def \
 		CHAIN_LIST=$(FLOW_DIR)/scan_chains.txt CHAIN_LIST_CTS=$(FLOW_DIR)/scan_chains_cts.txt \
@@ -155,7 +155,7 @@ $(FLOW_DIR)/6_route.stamp: $(FLOW_DIR)/5_cts.stamp FORCE
 		$(FLOW_DIR)/6_route.log,$(LAYOUT_FATAL))
 
 $(FLOW_DIR)/7_finish.stamp: $(FLOW_DIR)/6_route.stamp FORCE
-	$(call stage,$@,$< $(LAYOUT_CORNERS) flow/finish.tcl flow/clock_report.tcl flow/gate_report.tcl,\
+	$(call stage,$@,$< $(LAYOUT_CORNERS) flow/finish.tcl flow/clock_report.tcl flow/port_registers.tcl flow/gate_report.tcl,\
 		USE_SLVT=$(USE_SLVT) CLK_PERIOD_PS=$(CLK_PERIOD_PS),\
 		DB_IN=$(FLOW_DIR)/6_route.odb DB_OUT=$(FLOW_DIR)/7_finish.odb FLOW_DIR=$(FLOW_DIR) \
 		$(LAYOUT_RUN) flow/finish.tcl,\
@@ -220,6 +220,18 @@ signoff-fast-vt: $(ECO_DIR)/gds.stamp
 .PHONY: hold-cells
 hold-cells: $(FLOW_DIR)/7_finish.stamp
 	@python3 scripts/hold_cells.py --macros "$(MACROS)" $(HOLD_AGAINST) $(FLOW_DIR)/final.v
+
+# port registers' clock arrival against the mean at SS, and the lag
+# buffers by gate, on the final layout
+.PHONY: port-arrivals
+port-arrivals: $(FLOW_DIR)/7_finish.stamp
+	env CORNER=slow DB_IN=$(FLOW_DIR)/7_finish.odb SPEF_IN=$(FLOW_DIR)/prach_slow.spef \
+		PORT_OUT=$(REPORT_DIR)/port_arrivals.txt $(LAYOUT_RUN) flow/port_arrivals.tcl \
+		> $(REPORT_DIR)/port_arrivals.log 2>&1 || { tail -20 $(REPORT_DIR)/port_arrivals.log; exit 1; }
+	@if grep -E '$(LAYOUT_FATAL)' $(REPORT_DIR)/port_arrivals.log; then \
+		echo "port-arrivals: fatal messages above"; exit 1; fi
+	@grep -v ' port ' $(REPORT_DIR)/port_arrivals.txt
+	@grep ' port ' $(REPORT_DIR)/port_arrivals.txt | head -5
 
 # pin order along each edge, for the neighbors
 pin-order: $(FLOW_DIR)/7_finish.stamp

@@ -9,7 +9,9 @@ second review of the plan added R-14 to R-17. Runs are the testbench runs
 reviewed in the same way before its design work, which added R-18 to R-20,
 and so were the clock gates of release 1.2, which added R-21, and the faster
 speed grade of release 1.3, which added R-22 to R-25, and the spare cells
-and metal-only ECO stage of release 1.4, which added R-26 to R-30.
+and metal-only ECO stage of release 1.4, which added R-26 to R-30, and the
+port registers and the ECO stage's clock rule of release 1.5, which added
+R-31 and R-32.
 
 .. list-table::
    :header-rows: 1
@@ -334,6 +336,35 @@ and metal-only ECO stage of release 1.4, which added R-26 to R-30.
        path.
      - recovery report ``endpoints.txt`` of run V5, sign-off ``slack`` of
        ``prach_fast_vt``
+   * - R-31
+     - A change near the west edge, where both clocks enter, needs a net
+       beside a ``CTS_NDR_0`` wire near a clock root. The ECO's scratch
+       session holds that wire as special wiring, and the router keeps only
+       the LEF spacing to it, so the new route runs at half the rule's
+       spacing. A spacing measurement alone would then stop the stage on
+       every retry, because a change list can't steer the router, and a fix
+       of control or reset logic near the roots could never finish.
+     - high
+     - Each wire and via of a net under a non-default rule is also written
+       as a routing obstruction on its layer, grown on each side by the
+       rule's spacing less the LEF spacing, so that the router's own
+       spacing gives the rule's. The measurement stays as the stage's last
+       step and counts via metal too, and a pin that falls inside a grown
+       area is reported, so that the change is planned again.
+     - the stage's spacing report, ECO qualification E3
+   * - R-32
+     - A timing ECO made as E1 was touches the beam store's channel word,
+       85 to 300 um from the west edge, while the rule's wires lie near the
+       clock ports. Its changed wires never come near one, so the
+       measurement passes whether the holding works or not, and sign-off's
+       routing check does not judge the rule.
+     - medium
+     - E3 also changes at least one net beside a ``CTS_NDR_0`` wire of each
+       clock, with no change of function, and its record gives the least
+       spacing on each layer against the rule. The same change list with
+       the holding switched off must stop the stage, and the record shows
+       that it did.
+     - ECO qualification E3 and its run with the holding off
 
 The review also checked, by arithmetic from the plan and the kit's views, and
 found sound: the macro area (17,289 um2) inside a 390 x 130 um outline at 54%,
@@ -397,3 +428,11 @@ list that holds the base layers while a functional change and a new clock
 sink pass; and an ECO's sign-off at 813.8 ps, which covers 904 ps in setup,
 with hold, power and drop the same or lower. These are arithmetic from the
 plan and release 1.3's records, not measured results of the change.
+
+The review of release 1.5 also found sound: taking the lag buffer off the
+gates above port registers brings those registers back toward the mean
+arrival; the hold that the lag served takes a few hundred repair cells at
+most, against about 1,036 left under the 1,600 limit; and since the lag
+buffers sit after the gates, the clock-gating checks and the shift mode do
+not change. These are arithmetic from the plan and release 1.4's figures,
+not measured results of the change.

@@ -41,21 +41,8 @@ proc register_clock_pins {cells} {
     return $pins
 }
 
-# The scan enable and the asynchronous reset reach every register, and
-# no port budget holds them, so their fanout does not count.
-set skipped {scan_en rst_n}
-foreach clock [all_clocks] {
-    lappend skipped [get_full_name [get_property $clock sources]]
-}
-set data_ports {}
-foreach port [all_inputs] {
-    if {[get_full_name $port] ni $skipped} {
-        lappend data_ports $port
-    }
-}
-set port_cells [concat \
-    [get_fanout -from $data_ports -endpoints_only -only_cells] \
-    [get_fanin -to [all_outputs] -startpoints_only -only_cells]]
+source flow/port_registers.tcl
+set port_cells [port_register_cells]
 set port_pins [lsort -unique [lmap pin [register_clock_pins $port_cells] { get_full_name $pin }]]
 
 set macro_pins {}

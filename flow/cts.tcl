@@ -92,6 +92,156 @@ proc hold_window {registers window} {
     list $count $shortfall
 }
 
+# The scan chains as the scan step stitched them, and the order by clock
+# gate and leaf that they take again below, after the lag buffers; a lag
+# buffer changes neither.
+proc centre_of_inst {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc gate_of_flop {flop} {
+    global gate_of_leaf
+    set leaf [[$flop findITerm CLK] getNet]
+    if {![dict exists $gate_of_leaf $leaf]} {
+        dict set gate_of_leaf $leaf [gate_of $leaf]
+    }
+    dict get $gate_of_leaf $leaf
+}
+set gate_of_leaf {}
+
+proc mean_centre {flops} {
+    set x 0.0
+    set y 0.0
+    foreach flop $flops {
+        lassign [centre_of_inst $flop] fx fy
+        set x [expr {$x + $fx}]
+        set y [expr {$y + $fy}]
+    }
+    list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]
+}
+
+# The leaves of a subtree go in the order of a walk down its tree, each
+# buffer's branches in the direction of travel, so that neighbours in a
+# chain share as much of their clock path as the chain allows.
+proc tree_key {net sign} {
+    set key {}
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            break
+        }
+        set key [linsert $key 0 [expr {$sign * [lindex [$inst getLocation] 0]}]]
+        set net [$input getNet]
+    }
+    return $key
+}
+
+proc compare_keys {a b} {
+    foreach x $a y $b {
+        if {$x eq "" || $y eq ""} {
+            return [expr {$x eq "" ? ($y eq "" ? 0 : -1) : 1}]
+        }
+        if {$x != $y} {
+            return [expr {$x < $y ? -1 : 1}]
+        }
+    }
+    return 0
+}
+
+proc gate_order {flops} {
+    set subtrees {}
+    foreach flop $flops {
+        dict lappend subtrees [gate_of_flop $flop] $flop
+    }
+    set ys [lsort -real [lmap flop $flops {lindex [centre_of_inst $flop] 1}]]
+    set middle [lindex $ys [expr {[llength $ys] / 2}]]
+    set east {}
+    set west {}
+    dict for {gate members} $subtrees {
+        lassign [mean_centre $members] x y
+        if {$y < $middle} {
+            lappend east [list $x $members]
+        } else {
+            lappend west [list $x $members]
+        }
+    }
+    set order {}
+    foreach {band direction} [list [lsort -real -index 0 $east] -increasing \
+        [lsort -real -decreasing -index 0 $west] -decreasing] {
+        foreach entry $band {
+            set leaves {}
+            foreach flop [lindex $entry 1] {
+                dict lappend leaves [[$flop findITerm CLK] getNet] $flop
+            }
+            set sign [expr {$direction eq "-increasing" ? 1 : -1}]
+            set ranked [lmap leaf [dict keys $leaves] { list [tree_key $leaf $sign] $leaf }]
+            foreach entry [lsort -command compare_keys -index 0 $ranked] {
+                set members [dict get $leaves [lindex $entry 1]]
+                set by_x [lmap flop $members { list [lindex [centre_of_inst $flop] 0] $flop }]
+                lappend order {*}[lmap pair [lsort -real $direction -index 0 $by_x] { lindex $pair 1 }]
+            }
+        }
+    }
+    return $order
+}
+
+proc steps_between {flops key} {
+    set steps 0
+    foreach previous [lrange $flops 0 end-1] next [lrange $flops 1 end] {
+        if {[{*}$key $previous] ne [{*}$key $next]} {
+            incr steps
+        }
+    }
+    return $steps
+}
+
+proc leaf_of_flop {flop} {
+    [[$flop findITerm CLK] getNet] getName
+}
+
+set chain_file [open $::env(CHAIN_LIST) r]
+set chains {}
+foreach line [split [read $chain_file] \n] {
+    if {[regexp {^(\d+) \d+ (\S+) (\S+)$} $line -> chain name domain]} {
+        set flop [$block findInst $name]
+        if {$flop eq "NULL"} {
+            error "scan flop $name of chain $chain is not in the layout"
+        }
+        dict lappend chains $chain $flop
+        dict set chain_domain $chain $domain
+    }
+}
+close $chain_file
+
+# A lag buffer moves every register behind its gate, and sign-off counts
+# the port budgets from the mean clock arrival, so a gate whose subtree
+# holds a port register takes none: the hold that it would serve is
+# repaired on the extracted wires, as elsewhere.
+source flow/port_registers.tcl
+set port_gates {}
+set port_cells {}
+foreach cell [port_register_cells] {
+    dict set port_cells [string map {\\ {}} [get_full_name $cell]] 1
+}
+# The chains' ends after the new stitching face scan_in and scan_out.
+dict for {chain flops} $chains {
+    set ordered [gate_order $flops]
+    foreach flop [list [lindex $ordered 0] [lindex $ordered end]] {
+        dict set port_cells [string map {\\ {}} [$flop getName]] 1
+    }
+}
+dict for {gate registers} $gated {
+    foreach register $registers {
+        if {[dict exists $port_cells [string map {\\ {}} $register]]} {
+            dict set port_gates $gate 1
+            break
+        }
+    }
+}
+puts "clock gates above port registers, kept without a lag buffer: [dict size $port_gates]"
+
 # A gated bank that writes into registers clocked later by the tree, or
 # behind another gate with little common path, needs a hold cell on
 # nearly every bit of the transfer. A subtree with ten or more endpoints
@@ -103,6 +253,10 @@ proc hold_window {registers window} {
 set lag_master [[ord::get_db] findMaster $clock_lag_buffer]
 set lagged 0
 dict for {gate registers} $gated {
+    if {[dict exists $port_gates $gate]} {
+        puts "[$gate getName]: port registers behind it, no lag buffer"
+        continue
+    }
     for {set step 0} {$step < 2} {incr step} {
         lassign [hold_window $registers $clock_lag_window] count shortfall
         if {$count < 10} {
@@ -328,130 +482,11 @@ detailed_placement
 # sit on different leaf buffers, and every such step needs hold buffers on
 # SI for the skew between the two leaves. Leaves under different clock
 # gates share the least clock path, so their skew and its on-chip
-# variation are the largest. Each chain keeps its flops, and so its clock
-# and its ends, none of which is a synchronizer stage (the scan step swaps
-# none). It takes them one gated subtree after another, the subtrees in
+# variation are the largest. Each chain keeps its flops, and so its clock,
+# and none of them is a synchronizer stage (the scan step swaps none), so
+# neither is either new end. It takes them one gated subtree after another, the subtrees in
 # the chain's snake order, then the leaves of a subtree, and the flops of
 # a leaf along the direction of travel.
-proc centre_of_inst {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
-proc gate_of_flop {flop} {
-    global gate_of_leaf
-    set leaf [[$flop findITerm CLK] getNet]
-    if {![dict exists $gate_of_leaf $leaf]} {
-        dict set gate_of_leaf $leaf [gate_of $leaf]
-    }
-    dict get $gate_of_leaf $leaf
-}
-set gate_of_leaf {}
-
-proc mean_centre {flops} {
-    set x 0.0
-    set y 0.0
-    foreach flop $flops {
-        lassign [centre_of_inst $flop] fx fy
-        set x [expr {$x + $fx}]
-        set y [expr {$y + $fy}]
-    }
-    list [expr {$x / [llength $flops]}] [expr {$y / [llength $flops]}]
-}
-
-# The leaves of a subtree go in the order of a walk down its tree, each
-# buffer's branches in the direction of travel, so that neighbours in a
-# chain share as much of their clock path as the chain allows.
-proc tree_key {net sign} {
-    set key {}
-    while {[set driver [$net getFirstOutput]] ne "NULL"} {
-        set inst [$driver getInst]
-        set input [$inst findITerm A]
-        if {$input eq "NULL"} {
-            break
-        }
-        set key [linsert $key 0 [expr {$sign * [lindex [$inst getLocation] 0]}]]
-        set net [$input getNet]
-    }
-    return $key
-}
-
-proc compare_keys {a b} {
-    foreach x $a y $b {
-        if {$x eq "" || $y eq ""} {
-            return [expr {$x eq "" ? ($y eq "" ? 0 : -1) : 1}]
-        }
-        if {$x != $y} {
-            return [expr {$x < $y ? -1 : 1}]
-        }
-    }
-    return 0
-}
-
-proc gate_order {flops} {
-    set subtrees {}
-    foreach flop $flops {
-        dict lappend subtrees [gate_of_flop $flop] $flop
-    }
-    set ys [lsort -real [lmap flop $flops {lindex [centre_of_inst $flop] 1}]]
-    set middle [lindex $ys [expr {[llength $ys] / 2}]]
-    set east {}
-    set west {}
-    dict for {gate members} $subtrees {
-        lassign [mean_centre $members] x y
-        if {$y < $middle} {
-            lappend east [list $x $members]
-        } else {
-            lappend west [list $x $members]
-        }
-    }
-    set order {}
-    foreach {band direction} [list [lsort -real -index 0 $east] -increasing \
-        [lsort -real -decreasing -index 0 $west] -decreasing] {
-        foreach entry $band {
-            set leaves {}
-            foreach flop [lindex $entry 1] {
-                dict lappend leaves [[$flop findITerm CLK] getNet] $flop
-            }
-            set sign [expr {$direction eq "-increasing" ? 1 : -1}]
-            set ranked [lmap leaf [dict keys $leaves] { list [tree_key $leaf $sign] $leaf }]
-            foreach entry [lsort -command compare_keys -index 0 $ranked] {
-                set members [dict get $leaves [lindex $entry 1]]
-                set by_x [lmap flop $members { list [lindex [centre_of_inst $flop] 0] $flop }]
-                lappend order {*}[lmap pair [lsort -real $direction -index 0 $by_x] { lindex $pair 1 }]
-            }
-        }
-    }
-    return $order
-}
-
-proc steps_between {flops key} {
-    set steps 0
-    foreach previous [lrange $flops 0 end-1] next [lrange $flops 1 end] {
-        if {[{*}$key $previous] ne [{*}$key $next]} {
-            incr steps
-        }
-    }
-    return $steps
-}
-
-proc leaf_of_flop {flop} {
-    [[$flop findITerm CLK] getNet] getName
-}
-
-set chain_file [open $::env(CHAIN_LIST) r]
-set chains {}
-foreach line [split [read $chain_file] \n] {
-    if {[regexp {^(\d+) \d+ (\S+) (\S+)$} $line -> chain name domain]} {
-        set flop [$block findInst $name]
-        if {$flop eq "NULL"} {
-            error "scan flop $name of chain $chain is not in the layout"
-        }
-        dict lappend chains $chain $flop
-        dict set chain_domain $chain $domain
-    }
-}
-close $chain_file
 
 set listing [open $::env(CHAIN_LIST_CTS) w]
 puts $listing "# chain position instance domain; every scan flop shifts its input inverted"

@@ -110,7 +110,8 @@ set setup_corner slow
 # Clock tree. The platform prices clock wire at 51 ohm/um, but the trunks
 # run on M5 at 19. LVT buffers up to x16 carry clk from the west edge
 # along the 390 um strip in nine levels. Sign-off wants port registers
-# within 30 ps of the mean and 60 ps of clock slew at typical.
+# within 5% of the period of the mean arrival (40.7 ps at 813.8 ps) and
+# 60 ps of clock slew at typical.
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
@@ -125,7 +126,8 @@ set macro_clock_lead 50
 set macro_clock_tolerance 5
 
 # A gated subtree with ten or more transfers within this hold window of
-# slack at the fast corner takes up to two such buffers after its gate.
+# slack at the fast corner takes up to two such buffers after its gate,
+# unless a port register lies behind the gate.
 set clock_lag_buffer BUFx4_ASAP7_75t_L
 set clock_lag_window 20
 
