@@ -390,10 +390,11 @@ clean:
 
 FORCE:
 
-# The project's own sign-off scripts, on what the flow has left in this
-# build folder: a scan shift through every chain of the final netlist, a
-# four-state reset check of the RTL and the threshold mix. They build
-# nothing, and a missing input fails them.
+# The project's own checks, on what the flow has left in this build
+# folder: a scan shift through every chain of the final netlist, the
+# four-state reset check of the RTL and of the final netlist, the
+# threshold mix, the clock gates shut while the block is idle, and the
+# spare cells. They build nothing, and a missing input fails them.
 .PHONY: scan-shift xcheck vt-mix vt-mix-recovered own-checks own-checks-vt own-checks-fail
 
 OWN_DIR := $(abspath $(BUILD))/own
