@@ -5,6 +5,10 @@ METAL_REPORT_DIR := $(METAL_DIR)/reports
 METAL_CHANGE := eco/metal/$(ECO).tcl
 METAL_PATCH := $(wildcard eco/metal/$(ECO).patch)
 
+# 0 routes the changed nets without holding the non-default rule nets at
+# their rule
+METAL_NDR_HOLD ?= 1
+
 ifneq ($(filter metal-eco metal-synth,$(MAKECMDGOALS)),)
 ifeq ($(wildcard $(METAL_CHANGE)),)
 $(error metal-eco: ECO=NAME must name a change list eco/metal/NAME.tcl)
@@ -27,10 +31,12 @@ $(METAL_DIR)/apply.stamp: $(ECO_DIR)/eco.stamp FORCE
 		$(LAYOUT_RUN) eco/metal_apply.tcl,\
 		$(METAL_DIR)/apply.log,$(LAYOUT_FATAL))
 
-# the changed nets alone, routed with every other net held
+# the changed nets alone, routed with every other net held, and the
+# non-default rule nets at their rule
 $(METAL_DIR)/route.stamp: $(METAL_DIR)/apply.stamp FORCE
-	$(call stage,$@,$< $(METAL_DIR)/patched.def $(METAL_DIR)/changed_nets.txt flow/settings.tcl eco/metal_route.tcl,,\
-		METAL_DIR=$(METAL_DIR) $(LAYOUT_RUN) eco/metal_route.tcl,\
+	$(call stage,$@,$< $(METAL_DIR)/patched.def $(METAL_DIR)/changed_nets.txt flow/settings.tcl eco/metal_route.tcl,\
+		METAL_NDR_HOLD=$(METAL_NDR_HOLD),\
+		METAL_DIR=$(METAL_DIR) METAL_NDR_HOLD=$(METAL_NDR_HOLD) $(LAYOUT_RUN) eco/metal_route.tcl,\
 		$(METAL_DIR)/route.log,$(LAYOUT_FATAL))
 
 $(METAL_DIR)/splice.stamp: $(METAL_DIR)/route.stamp FORCE
