@@ -6,7 +6,7 @@ METAL_CHANGE := eco/metal/$(ECO).tcl
 METAL_PATCH := $(wildcard eco/metal/$(ECO).patch)
 
 # 0 routes the changed nets without holding the non-default rule nets at
-# their rule
+# their rule, only to show that the spacing check stops the stage
 METAL_NDR_HOLD ?= 1
 
 ifneq ($(filter metal-eco metal-synth,$(MAKECMDGOALS)),)
@@ -19,6 +19,7 @@ endif
 
 metal-eco: $(METAL_DIR)/gds.stamp $(METAL_DIR)/views.stamp $(if $(METAL_PATCH),$(METAL_DIR)/synth/synth.stamp)
 	@cat $(METAL_REPORT_DIR)/changes.txt $(METAL_REPORT_DIR)/rerouted.txt $(METAL_REPORT_DIR)/timing.txt
+	@sed '/^# changed net/,$$d' $(METAL_REPORT_DIR)/ndr_spacing.txt
 
 metal-synth: $(METAL_DIR)/synth/synth.stamp
 
@@ -45,8 +46,15 @@ $(METAL_DIR)/splice.stamp: $(METAL_DIR)/route.stamp FORCE
 		--nets $(METAL_DIR)/changed_nets.txt --out $(METAL_DIR)/spliced.def,\
 		$(METAL_DIR)/splice.log,^Traceback)
 
+# spacing of the changed nets to the non-default rule nets' wiring
+$(METAL_DIR)/spacing.stamp: $(METAL_DIR)/splice.stamp FORCE
+	$(call stage,$@,$< $(METAL_DIR)/spliced.def $(METAL_DIR)/changed_nets.txt $(METAL_REPORT_DIR)/ndr_hold.txt \
+		eco/metal_spacing.tcl,,\
+		METAL_DIR=$(METAL_DIR) $(LAYOUT_RUN) eco/metal_spacing.tcl,\
+		$(METAL_DIR)/spacing.log,$(LAYOUT_FATAL))
+
 # database, DEF and netlist of the spliced layout
-$(METAL_DIR)/finish.stamp: $(METAL_DIR)/splice.stamp FORCE
+$(METAL_DIR)/finish.stamp: $(METAL_DIR)/spacing.stamp FORCE
 	$(call stage,$@,$< $(METAL_DIR)/spliced.def flow/settings.tcl eco/metal_finish.tcl,,\
 		METAL_DIR=$(METAL_DIR) DB_OUT=$(METAL_DIR)/eco.odb $(LAYOUT_RUN) eco/metal_finish.tcl,\
 		$(METAL_DIR)/finish.log,$(LAYOUT_FATAL))
