@@ -392,7 +392,8 @@ output. The procedure, as they ran it:
    included, into special wiring that the router only avoids, and routes
    the changed nets alone on the flow's layers, stopping on any router
    violation or unrouted net. A script splices their wiring into the
-   patched DEF, and the finish step reads it back, checks that no filler
+   patched DEF, a spacing step measures it against the clock trunks
+   (below), and the finish step reads it back, checks that no filler
    is needed, runs the router's rule check and a wiring check, and writes
    the database, DEF and netlist. Then the GDS, the parasitics of both
    corners with the flow's timing (``reports/timing.txt``) and the views,
@@ -413,6 +414,29 @@ output. The procedure, as they ran it:
    the changed unit's bench on the patched copy (``eco/metal/e2_bench.sh``
    on E2's branch).
 
+The clock tree puts 26 nets, the trunks of clk and hclk near their roots
+and of the gated clocks of ``u_gate_front`` and ``u_gate_back``, on the
+non-default rule ``CTS_NDR_0``, which doubles the LEF spacing on every
+layer. Held as special wiring they would keep only the LEF spacing, so
+the routing step also writes each of their wire and via shapes as an
+obstruction, grown on each side by the rule's spacing less the LEF
+spacing: 18 nm on M1 to M3, 24 nm on M4 and M5 and 32 nm on M6 and M7.
+The router keeps its LEF spacing to the obstruction, which is the rule's
+spacing to the wire. Its count leaves out the violations between held
+wiring and these obstructions, since the finish step checks the spliced
+layout without them. A pin of a changed net inside a grown area stops the
+step (``reports/ndr_pins.txt``), and the change is then planned with
+other pins or spares. Sign-off's routing check does not judge the rule,
+so after the splice the spacing step measures the least spacing from
+each changed net's wires and vias to the rule nets' wiring on the same
+layer within 1 um, and writes it by layer and by net beside the rule's
+spacing (``reports/ndr_spacing.txt``). It stops when any spacing is below
+the rule, and fails on a missing input or when it reads another number of
+rule nets than the routing step held. ``make metal-eco ECO=NAME
+METAL_NDR_HOLD=0`` leaves the obstructions out, only to show that the
+spacing step then stops, and the report's first line says that holding
+was off.
+
 What the stage can't do:
 
 - more spares of one kind than the clusters within reach hold: each
@@ -425,10 +449,7 @@ What the stage can't do:
 - hold repair by delay cells: there are no spare delay cells, only
   buffers and inverters;
 - a scan chain through a spare flip-flop: the spares have no scan input,
-  so a new register is left out of the chains, and the chain lengths stay;
-- keep a clock net's non-default spacing next to a changed net: the
-  scratch session holds the clock wires as special wiring at the LEF's
-  spacing, and sign-off's routing check judges them so too.
+  so a new register is left out of the chains, and the chain lengths stay.
 
 Leakage recovery
 ----------------
