@@ -233,6 +233,18 @@ port-arrivals: $(FLOW_DIR)/7_finish.stamp
 	@grep -v ' port ' $(REPORT_DIR)/port_arrivals.txt
 	@grep ' port ' $(REPORT_DIR)/port_arrivals.txt | head -5
 
+# Fan-in cone of a register's data pin in the synthesized netlist and in
+# each stage's layout, REGISTER=NAME; a name with * gives a table of several.
+# It reads the build folder as it stands and has no stage as a
+# prerequisite, so that a folder built by other scripts is not rebuilt.
+CONE_LAYOUTS ?= $(SYNTH_DIR)/prach.v $(FLOW_DIR)/3_scan.def $(FLOW_DIR)/placed.def $(FLOW_DIR)/5_cts.def \
+	$(FLOW_DIR)/6_route.def $(FLOW_DIR)/final.def
+
+.PHONY: register-cone
+register-cone:
+	@test -n '$(REGISTER)' || { echo "register-cone: give REGISTER=NAME"; exit 1; }
+	@python3 scripts/register_cone.py $(CONE_LAYOUTS) --register '$(REGISTER)' --lef $(GDS_LEFS) $(CONE_OPTIONS)
+
 # pin order along each edge, for the neighbors
 pin-order: $(FLOW_DIR)/7_finish.stamp
 	python3 scripts/pin_order.py $(FLOW_DIR)/final.def --out $(FLOW_DIR)/pin_order.txt
