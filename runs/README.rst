@@ -35,6 +35,10 @@ P7     fbfcb1f  placement    +31.1   0        +30.8                    26,773   
 R7     fbfcb1f  routed       +23.7   0        +9.5    0         0      46,304 die  60,014
 V5     fbfcb1f  recovery     +16.2   0        +9.4    0         0      46,304 die  60,014
 E1     93008c6  metal ECO    +16.3   0        +9.4    0         0      46,304 die  60,014
+P8     1fc8f61  placement    +31.1   0        +30.8                    26,773      59,038
+R8     1fc8f61  routed       +23.1   0        +11.7   0         0      46,304 die  60,018
+V6     1fc8f61  recovery     +20.4   0        +11.6   0         0      46,304 die  60,018
+E3     c175aaa  metal ECO    +20.3   0        +11.6   0         0      46,304 die  60,018
 =====  =======  ===========  ======  =======  ======  ========  =====  ==========  ======
 
 The sign-off command's own table of figures is ``runs/signoff.csv``, written
@@ -73,6 +77,13 @@ own timing R7 and V5 read +18.4 ps at SS. Qualification E1 (branch ``trial-e1``)
 timing change on V5 by the metal-only ECO stage, and E2 (branch
 ``trial-e2``) a rehearsal of a functional metal fix, never merged, with a
 record (``e2``) and no row.
+
+Release 1.5 (runs P8, R8 and V6, no lag buffer above a port register) has
+its own (``release-1.5``), the sign-off of the release commit from a clean
+checkout on all four configurations, with eight further DRC draws on V6.
+P8 is P7 byte for byte. Qualification E3 (branch ``trial-e3``) is a
+timing change on V6 by the metal-only ECO stage held to the clock tree's
+non-default rule, with new wires beside the rule trunks of both clocks.
 
 Runs that judge one part of a layout rather than build one have a record
 but no row: ``ir1`` compares the flow's static drop analysis with sign-off's
