@@ -252,7 +252,8 @@ run R6, with the same hold margin:
   against 5,184 when stitched by location.
 - A gated bank whose transfers crowd a 20 ps hold window at FF gets a
   buffer after its clock gate, kept only if it clears the window and leaves
-  40 ps of setup out of the bank (26 in R6).
+  40 ps of setup out of the bank (26 in R6). From release 1.5 a gate with a
+  port register behind it takes none (see below).
 - Hold is repaired after detailed routing on extracted wires, not on the
   global routes, where the clock nets' estimates put 235 endpoints under
   hold at FF that the routed layout meets.
@@ -260,6 +261,22 @@ run R6, with the same hold margin:
 The lag buffers spread the registers' clock arrivals on purpose (62.9 ps at
 SS in the flow's report, 41.7 ps at FF), while the port registers stay
 within -9.3 and +13.8 ps of the mean at SS.
+
+A lag buffer moves every register behind its gate, and the port budgets
+count from the mean arrival, so a lagged port register takes its
+neighbor's margin. In release 1.4 (run R7) the first flip-flop of scan
+chain 0, ``u_ingress.slot[9].data[10]``, is a port register through
+``scan_in[0]``, and sat behind ingress slot 9's gate with two lag buffers,
+33.9 ps after the mean at SS. The chains are stitched again after the lag
+buffers, so the flop only became a chain end then, and the tree step could
+not see it. From release 1.5 the tree step takes the port registers as
+sign-off counts them (on a path from a data input or to an output, the
+scan enable and the reset aside), adds the chains' new ends, and gives no
+lag buffer to a gate with one of them behind it. In run R8 that holds back
+20 gates, of which only ingress slot 9's had lag buffers in R7, and the
+port registers lie within -8.3 and +11.2 ps of the mean at SS in the
+flow's report (12.9 ps at sign-off). ``make port-arrivals`` lists them and
+the lag buffers by gate.
 
 The remaining distance to 50,000 lies mostly in units that came out larger
 than the plan's estimates: the correlator (18,955 cells after synthesis
@@ -615,25 +632,26 @@ clocks stay ideal and the budgets count from the clock ports.
 Timing at the top
 ~~~~~~~~~~~~~~~~~
 
-These figures come from the hand-off views of release 1.4, which are those
-of run V5's recovered layout written at 813.8 ps, and from sign-off of runs
-R7 and V5 (the first release run of commit fbfcb1f). Release 1.3's views
-of V4 gave a minimum period of 803.8 ps at SS. From the views, each figure is the table entry at the smallest
-transition and the load nearest 4 fF, as a range over the bits and both
-edges. Latency, clock-to-output and setup and hold at the ports count from
-the edge at the ``clk`` port.
+These figures come from the hand-off views of release 1.5, which are those
+of run V6's recovered layout written at 813.8 ps, and from sign-off of run
+V6 (``make signoff RECORD=--record`` of commit 1fc8f61's layout). Release
+1.4's views of V5 gave a minimum period of 795.4 ps at SS and 490.1 ps at
+FF, and release 1.3's of V4 803.8 ps at SS. From the views, each figure is
+the table entry at the smallest transition and the load nearest 4 fF, as a
+range over the bits and both edges. Latency, clock-to-output and setup and
+hold at the ports count from the edge at the ``clk`` port.
 
 =================================================  ===============  ===============
 figure                                             SS               FF
 =================================================  ===============  ===============
-``clk`` latency, port to registers (views)         211 to 431 ps    147 to 264 ps
-``clk`` mean arrival at registers (sign-off)       382 ps           236 ps
-``hclk`` mean arrival at registers (sign-off)      210 ps           119 ps
-``m_axis_tdata`` clock-to-output                   493 to 573 ps    288 to 322 ps
-``s_axis_tdata`` setup                             -151 to -99 ps   -121 to -105 ps
-``s_axis_tdata`` hold                              206 to 245 ps    161 to 175 ps
-``clk`` minimum period                             795.4 ps         490.1 ps
-hold slack inside the block (sign-off)             +30.6 ps         +9.4 ps
+``clk`` latency, port to registers (views)         211 to 436 ps    147 to 271 ps
+``clk`` mean arrival at registers (sign-off)       384 ps           237 ps
+``hclk`` mean arrival at registers (sign-off)      213 ps           120 ps
+``m_axis_tdata`` clock-to-output                   509 to 604 ps    297 to 338 ps
+``s_axis_tdata`` setup                             -177 to -126 ps  -133 to -117 ps
+``s_axis_tdata`` hold                              229 to 265 ps    173 to 185 ps
+``clk`` minimum period                             792.8 ps         506.5 ps
+hold slack inside the block (sign-off)             +31.5 ps         +11.6 ps
 =================================================  ===============  ===============
 
 The early ``clk`` latency of the views is that of the macros' clock pins,
@@ -641,11 +659,11 @@ which the tree clocks 30 to 100 ps ahead of the registers (*Size*).
 
 The port budgets of the specification (*Port budgets*) count from the mean
 clock arrival at the block's registers. The top's tree must therefore reach
-the ``clk`` port early by the block's own latency, 382 ps at SS and 236 ps at
+the ``clk`` port early by the block's own latency, 384 ps at SS and 237 ps at
 FF, so that the block's registers are clocked with those of the front end and
-the packetizer, and ``hclk`` early by 210 ps and 119 ps. The sign-off figures
+the packetizer, and ``hclk`` early by 213 ps and 120 ps. The sign-off figures
 include the x4 buffer that drives each port in the block's constraints. The
-latency moves by 146 ps between the corners, so a top tree that is balanced
+latency moves by 147 ps between the corners, so a top tree that is balanced
 at SS must be checked again at FF.
 
 The model's minimum period of ``clk`` is the period of the constraints it
@@ -656,13 +674,14 @@ common path credit, as the timer applies them. Release 1.2's model gave
 894.0 ps because run V3's recovery stopped at its 10 ps guard band at
 904 ps (904 - 10.0), not because of the SRAMs or the credit. Release 1.3's
 model, written at 813.8 ps on V4, gave 803.8 ps (813.8 - 10.0). Release
-1.4's, written on V5, gives 795.4 ps (813.8 - 18.4, the recovery's worst
-path at its 21 ps band or its own closure slack), so a top level at either
+1.4's, written on V5, gave 795.4 ps (813.8 - 18.4, the recovery's worst
+path at its 21 ps band or its own closure slack), and release 1.5's, on
+V6, gives 792.8 ps (813.8 - 21.0, the band), so a top level at either
 grade can take the block from it. The paths through the
 SRAMs rest on typical-only views, so the figure is an estimate.
 
-The block leaves 9.4 ps of hold at FF (V5), on a scan input of the
-spatial unit's partial product registers. The models hold only the arcs at the ports, so the top
+The block leaves 11.6 ps of hold at FF (V6), on a scan input of the
+correlator's inverse transform (``u_correlator.u_ifft.u_s3.g_flops.line[2][15]``). The models hold only the arcs at the ports, so the top
 must time the block flat (its netlist and the SPEF of each corner) at FF
 with the top's own clock tree, and drive ``clk`` and ``hclk`` with at least
 an x4 buffer, as the block was closed with that slew.

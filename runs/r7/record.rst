@@ -136,7 +136,8 @@ at FF is a scan input in the spatial unit
 
 Port skew rose from 16.1 to 33.9 ps: the port registers' clock arrivals
 spread further from their mean than in R6, within the 40.7 ps (5% of
-813.8 ps) that sign-off allows. Its cause was not traced in this run.
+813.8 ps) that sign-off allows. Its cause was not traced in this run;
+R8's record gives it.
 
 Routing
 -------
@@ -155,14 +156,14 @@ The worst setup path at SS is again ``m_axis_tready`` into the report
 FIFO's pointers (+23.7 ps), a port path that takes no register. In the
 flow the closure reads +18.37 ps at SS, on ``u_detector.square_sum_1[23]``.
 
-Sign-off's rtl check (the RTL against the synthesized netlist) passed,
+Sign-off's rtl check (the final netlist against the RTL) passed,
 but proved 45,077 of its 45,217 compare points and left 140 to 20,000
 random cycles, all in the spatial unit's multiply registers
 (``u_spatial.multiply[0].imag_ci_high_q[10]`` and on), where R6's record
 gives none. The synthesized netlist has R6's cell count, and the spares
 are added after synthesis, so the cause is not in the design's change;
-it was not traced in this run, and is listed under *Open items* in the
-README.
+it was not traced in this run. The README of release 1.5 gives what was
+found (*Release 1.5*, *Open items*).
 
 Not checked: the DRC deck's windows that neither this run's draw nor the
 four further draws of the release record reached (266 of 494), and
