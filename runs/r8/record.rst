@@ -53,10 +53,40 @@ lag buffers above a port register                       2 (slot 9)     0
 lag buffers, gates with one                             28, 22         26, 21
 =====================================================  =============  =============
 
-The gates that keep their lag buffers in R8 are the detector's eight held
-windows, ingress slots 0, 1 and 11, the merge unit's report, window,
-azimuth and elevation gates, report slots 3, 11 and 14, the root store and
-the spatial unit's group gate, none with a port register behind it.
+Lag buffers by gate (``make port-arrivals``; the star marks a gate with a
+port register behind it):
+
+========================================  ======  ======
+gate                                      R7      R8
+========================================  ======  ======
+``u_detector.g_window[0].u_gate_held``    1       1
+``u_detector.g_window[1].u_gate_held``    1       1
+``u_detector.g_window[5].u_gate_held``    1       1
+``u_detector.g_window[7].u_gate_held``    1       1
+``u_detector.g_window[8].u_gate_held``    1       1
+``u_detector.g_window[10].u_gate_held``   1       1
+``u_detector.g_window[13].u_gate_held``   1       1
+``u_detector.g_window[14].u_gate_held``   1       1
+``u_ingress.slot[0].u_gate_slot``         2       2
+``u_ingress.slot[1].u_gate_slot``         1       1
+``u_ingress.slot[9].u_gate_slot``         2 *     0
+``u_ingress.slot[11].u_gate_slot``        2       2
+``u_merge.u_azimuth.u_gate_divisor``      1       1
+``u_merge.u_azimuth.u_gate_numerator``    1       1
+``u_merge.u_elevation.u_gate_numerator``  1       1
+``u_merge.u_gate_report``                 2       2
+``u_merge.u_gate_window``                 2       2
+``u_report.slot[3].u_gate_slot``          1       1
+``u_report.slot[11].u_gate_slot``         1       1
+``u_report.slot[14].u_gate_slot``         2       2
+``u_root_store.u_gate_root``              1       1
+``u_spatial.u_gate_group``                1       1
+========================================  ======  ======
+
+Only ingress slot 9's gate had a port register behind it in R7. The other
+ingress and report slots hold no port register (the ports meet
+``port_data`` and ``out_data``, a register away), so their lag buffers
+stay.
 Sign-off reads the port skew at 12.9 ps at SS (8.8 at TT, 7.0 at FF), on
 ``read_data_q[25]``, against 33.9 ps on R7 and a bound of 40.7 ps at
 813.8 ps.
