@@ -371,8 +371,10 @@ Metal-only ECO
 A fix found once the base layers are made is done on a copy of the
 recovered layout with the spares and metal alone, by ``make metal-eco
 ECO=NAME``. Qualifications E1 (a timing change) and E2 (a rehearsal of a
-functional change) ran it on run V5; their records give each step's
-output. The procedure, as they ran it:
+functional change) ran it on run V5, and E3 (a timing change beside the
+clock trunks of both clocks, with the stage held to their non-default
+rule) on run V6; their records give each step's output. The procedure, as
+they ran it:
 
 1. Build the recovered layout (``make`` through ``build/eco/gds.stamp``),
    or copy a build of it, and work on a branch of the release commit.
@@ -414,7 +416,7 @@ output. The procedure, as they ran it:
    is needed, runs the router's rule check and a wiring check, and writes
    the database, DEF and netlist. Then the GDS, the parasitics of both
    corners with the flow's timing (``reports/timing.txt``) and the views,
-   one corner a session. E1's make took 38 s and E2's 44 s.
+   one corner a session. E1's make took 38 s, E2's 44 s and E3's 35 s.
 6. Write the sign-off configuration of the ECO: the entries of
    ``signoff/prach_fast_vt.toml`` with the layout of
    ``build/metal/NAME/``, and ``[frozen]`` against ``build/eco/final.def``
@@ -425,7 +427,7 @@ output. The procedure, as they ran it:
    (``build/metal/NAME/design_fast.json``, design review R-29) and
    synthesis, and excepts a renamed spare from the placement item, since
    the check reads it as removed.
-7. Run the whole sign-off on it (E1: SIGNOFF PASS; a new configuration
+7. Run the whole sign-off on it (E1 and E3: SIGNOFF PASS; a new configuration
    needs ``--record`` once for its row in ``runs/signoff.csv``), or, for a
    rehearsal, sign-off's logic, timing, layout and decks groups (E2), and
    the changed unit's bench on the patched copy (``eco/metal/e2_bench.sh``
