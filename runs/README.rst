@@ -79,8 +79,9 @@ timing change on V5 by the metal-only ECO stage, and E2 (branch
 record (``e2``) and no row.
 
 Release 1.5 (runs P8, R8 and V6, no lag buffer above a port register) has
-its own (``release-1.5``), the sign-off of the release commit from a clean
-checkout on all four configurations, with eight further DRC draws on V6.
+its own (``release-1.5``), the sign-off of commit 1f0b230 from a clean
+checkout on all four configurations, which rebuilt R8 and V6 byte for
+byte, with eight further DRC draws on V6.
 P8 is P7 byte for byte. Qualification E3 (branch ``trial-e3``) is a
 timing change on V6 by the metal-only ECO stage held to the clock tree's
 non-default rule, with new wires beside the rule trunks of both clocks.
