@@ -77,7 +77,7 @@ module prach_correlator (
             slot <= slot + 8'd1;
             if (frame_end) begin
                 read_beam <= read_beam + 6'd1;
-                if (read_beam == 6'd63)
+                if ((read_beam == 6'd63) && !read_last)
                     read_root <= read_root + 2'd1;
                 if (read_last)
                     reading <= 1'b0;
@@ -85,7 +85,9 @@ module prach_correlator (
         end
     end
 
-    assign drain_root = read_root;
+    // The drain clock stops between drains, so read_root still holds the
+    // last drain's root in the cycle of drain_start.
+    assign drain_root = drain_start ? 2'd0 : read_root;
 
     // store requests
     wire request = reading && (slot <= LAST_TONE);
@@ -159,10 +161,20 @@ module prach_correlator (
     wire [7:0]  transform_position;
     wire        transform_start;
 
+    // IFFT sync from a flop, as it selects positions in every butterfly
+    reg ifft_sync;
+
+    always @(posedge clk) begin
+        if (rst)
+            ifft_sync <= 1'b0;
+        else
+            ifft_sync <= (startup == IFFT_SYNC - 1);
+    end
+
     prach_correlator_ifft u_ifft (
         .clk          (clk),
         .rst          (rst),
-        .sync         (startup == IFFT_SYNC),
+        .sync         (ifft_sync),
         .in_data      (product),
         .out_data     (transform),
         .out_position (transform_position),

@@ -27,8 +27,8 @@ module prach_correlator_ifft (
     localparam AT_S7  = AT_S6 + 3;
     localparam LATENCY = AT_S7 + 2;
 
-    // Each step keeps its own position counter, loaded by sync with the
-    // position that its input holds one cycle later.
+    // Each step counts its own position. START is the position that its
+    // input holds in the cycle after sync.
     localparam [7:0] START_S0  = 1;
     localparam [7:0] START_S1  = 1 - AT_S1;
     localparam [7:0] START_T0  = 1 - AT_T0;
@@ -187,13 +187,17 @@ module prach_correlator_ifft (
     );
 
     // output position
+    reg [7:0] out_count;
+
+    always @(*) begin
+        out_position = sync ? START_OUT - 8'd1 : out_count;
+    end
+
     always @(posedge clk) begin
         if (rst)
-            out_position <= 8'd0;
-        else if (sync)
-            out_position <= START_OUT;
+            out_count <= 8'd0;
         else
-            out_position <= out_position + 8'd1;
+            out_count <= out_position + 8'd1;
     end
 
     // cycles from sync to the first output

@@ -18,15 +18,19 @@ module prach_correlator_stage #(
     localparam DELAY = 1 << DELAY_LOG2;
 
     // position of the input sample within the frame
-    reg [7:0] position;
+    reg  [7:0] count;
+    wire [7:0] position;
+
+    // The drain clock stops between drains, so in the cycle of sync the count
+    // still holds the previous drain's value. That cycle takes the position
+    // that sync loads less one.
+    assign position = sync ? START - 8'd1 : count;
 
     always @(posedge clk) begin
         if (rst)
-            position <= 8'd0;
-        else if (sync)
-            position <= START;
+            count <= 8'd0;
         else
-            position <= position + 8'd1;
+            count <= position + 8'd1;
     end
 
     wire combine = position[DELAY_LOG2];

@@ -17,16 +17,16 @@ module prach_correlator_twiddle #(
     localparam HIGH  = 7 - 2 * GROUP;
     localparam SHIFT = 2 * GROUP;
 
-    // position three cycles ahead of the multiplier input
-    reg [7:0] ahead;
+    // position three cycles ahead of the multiplier input, taken from sync
+    // in its own cycle as in the butterflies
+    reg  [7:0] count;
+    wire [7:0] ahead = sync ? START + 8'd2 : count;
 
     always @(posedge clk) begin
         if (rst)
-            ahead <= 8'd0;
-        else if (sync)
-            ahead <= START + 3;
+            count <= 8'd0;
         else
-            ahead <= ahead + 8'd1;
+            count <= ahead + 8'd1;
     end
 
     // twiddle index 4^GROUP i (o1 + 2 o2); i (o1 + 2 o2) fits in 8 - SHIFT bits

@@ -204,14 +204,17 @@ module prach_ingress (
         end else begin
             first_beat_q  <= write_beat & ~started;
             dropped_q     <= beat & ~wanted;
-            tlast_error_q <= write_beat & (port_last != last_beat);
+            tlast_error_q <= beat & wanted & (port_last != last_beat);
         end
     end
 
     // A first beat that meets the flush of a new occasion belonged to the
     // abandoned one, so it must not move the new occasion out of ARMED.
     assign first_beat      = first_beat_q & ~flush;
-    assign repetition      = repetition_count;
+
+    // The counters clear on the edge that ends the flush, while the state is
+    // already ARMED, so the new occasion's repetition 0 is shown during it.
+    assign repetition      = flush ? 4'd0 : repetition_count;
     assign ev_beat_dropped = dropped_q;
     assign ev_tlast_error  = tlast_error_q;
 
