@@ -55,7 +55,7 @@ R-31 and R-32.
        about 13,000 the next occasion overwrites the beam store mid-drain.
      - high
      - The drain never stalls. Reports that find the FIFO full are dropped
-       and counted, and the occasion's last report is kept.
+       and counted, and a word marked last is kept.
      - ``backpressure``
    * - R-5
      - A saturated beam times a 45-degree root gives 46,339, which wraps to

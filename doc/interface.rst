@@ -18,7 +18,7 @@ port                     dir  width  clock   description
 ``hresetn``              in   1      hclk    fabric reset, active low, released on ``hclk``
 ``s_axis_tdata``         in   64     clk     two antenna samples a beat
 ``s_axis_tvalid``        in   1      clk
-``s_axis_tready``        out  1      clk     low in reset and while both tone buffers are full
+``s_axis_tready``        out  1      clk     low in reset, and as given below
 ``s_axis_tlast``         in   1      clk     last beat of a repetition
 ``m_axis_tdata``         out  64     clk     one detection
 ``m_axis_tvalid``        out  1      clk     low in reset
@@ -41,6 +41,23 @@ port                     dir  width  clock   description
 ``scan_in``              in   8              scan chain inputs
 ``scan_out``             out  8              scan chain outputs
 =======================  ===  =====  ======  ===============================================
+
+``s_axis_tready`` is registered and decided a cycle ahead, as if the cycle
+before had taken a beat. It is low in the 3 cycles after the cycle that takes
+a tone's 16th beat, and after them for as long as both tone buffers are full.
+While a tone lacks only its last beat, a cycle with ``s_axis_tready`` high and
+no beat is followed by one cycle with it low. After the last beat of the last
+repetition it is low for at most 2 cycles and then high.
+
+The edges below count the first ``clk`` edge after a change of ``rst_n`` as
+the first. The compute logic enters reset on the second edge after ``rst_n``
+falls and leaves it on the fourth edge after ``rst_n`` rises.
+``s_axis_tready`` falls on the second edge after ``rst_n`` falls and
+``m_axis_tvalid`` on the third. ``s_axis_tready`` rises on the fifth edge
+after ``rst_n`` rises, and an ``occasion_start`` sampled on that edge or later
+is taken. ``READY`` can still read 1 for up to 3 ``clk`` and 3 ``hclk`` cycles
+after ``rst_n`` falls, so software that has just reset the compute side waits
+that long before it polls ``READY``.
 
 Chains 0 to 6 shift on ``clk`` and chain 7 on ``hclk``. In the RTL the scan
 outputs are tied low and the chains are inserted in the layout.
@@ -82,12 +99,14 @@ Every access is a 32-bit word access. A transfer with ``ahb_hsize`` other
 than 2, to an address that is not listed, or that writes a read-only register
 or an out-of-range value gets a two-cycle ERROR response and changes nothing.
 Local registers answer with no wait state, except word writes of ``CONFIG``
-and ``WINDOW_LENGTH``, which take one: ``ahb_hwdata`` arrives 1.1 ns into the data
-phase, too late to choose between OKAY and ERROR in the same cycle.
-Register-port accesses (roots, status, counters and ``COMMIT``) are carried
-out on the compute side and answer after wait states, 7 to 14 ``hclk`` cycles
-for a root access when the root store is free, up to about 80 while a root
-access waits for the zero-pad cycles of a frame, and 5 to 9 for a commit.
+and ``WINDOW_LENGTH``, which take one wait state and then OKAY, or the
+two-cycle ERROR for a value out of range. ``ahb_hwdata`` arrives 1.1 ns into
+the data phase, too late to choose between OKAY and ERROR in the same cycle.
+Register-port accesses (roots, status, counters and ``COMMIT`` writes) are
+carried out on the compute side and answer after wait states: 7 to 14 for a
+root access when the root store is free, at most 80 while a root access waits
+for the zero-pad cycles of a frame, and 5 to 9 for a status or counter access
+or a commit.
 
 ==============  ============================  ======  ==========  ==============================
 address         name                          access  reset       description
@@ -97,22 +116,32 @@ address         name                          access  reset       description
                                                                   15:0 (register port)
 0xC00           ``ID``                        ro      0x50524143  block identifier
 0xC04           ``CONFIG``                    rw      0x00010111  see below (staging)
-0xC08           ``WINDOW_LENGTH``             rw      256         8:0, lags a window (1 to 256)
+0xC08           ``WINDOW_LENGTH``             rw      256         8:0, lags a window (1 to
+                                                                  256). Other bits read 0, and
+                                                                  a write that sets one of them
+                                                                  gets ERROR
 0xC0C           ``THRESHOLD``                 rw      0xFFFFFFFF  minimum peak energy
 0xC10 to 0xC1C  ``WINDOW_START[i]``           rw      0           start lags of windows
                                                                   ``4i`` to ``4i + 3``, 8 bits
                                                                   each, lowest window in 7:0
-0xC20           ``COMMIT``                    rw      0           writing 1 commits the staging
-                                                                  set (wait states); 0 does
-                                                                  nothing; other values are an
-                                                                  ERROR; reads 0
+0xC20           ``COMMIT``                    rw      0           a read answers at once with
+                                                                  0. A write is a register-port
+                                                                  access. 1 commits the staging
+                                                                  set, 0 answers OKAY after one
+                                                                  wait state, and any other
+                                                                  value gets the two-cycle
+                                                                  ERROR after one wait state
 0xC24           ``CONTROL``                   ro      0           bit 0 ``READY``: the compute
                                                                   side is out of reset and its
                                                                   reset flag acknowledged
 0xD00           ``STATE``                     ro      0           1:0 state (0 ``IDLE``, 1
                                                                   ``ARMED``, 2 ``ACCUMULATE``,
-                                                                  3 ``DRAIN``), 7:4 repetition,
-                                                                  9:8 root being drained
+                                                                  3 ``DRAIN``), 7:4 repetition
+                                                                  of the occasion in ``ARMED``
+                                                                  (0) and ``ACCUMULATE``, 9:8
+                                                                  root being drained in
+                                                                  ``DRAIN``. Both fields are
+                                                                  free in the other states
 0xD04           ``OCCASIONS``                 rw      0           counters, 16 bits,
 0xD08           ``DETECTIONS``                rw      0           saturating at 65,535; a read
 0xD0C           ``REPORTS_DROPPED``           rw      0           leaves it, any write clears it
@@ -151,9 +180,10 @@ AHB-Lite responses
   that is waiting when the compute side's reset begins.
 - After ``hresetn`` the first register-port access waits, with wait states,
   until an access that the compute side accepted before the reset has
-  finished. ``READY`` reads 0 in the first two ``hclk`` cycles after the
-  release, while the synchronizers settle, and a register-port access in
-  those cycles waits instead of getting ERROR.
+  finished. ``READY`` reads 0 for a read whose address phase is sampled on
+  one of the first two ``hclk`` edges with ``hresetn`` high, while the
+  synchronizers settle, and a register-port access in those cycles waits
+  instead of getting ERROR.
 
 Where requests meet
 -------------------
@@ -180,8 +210,11 @@ a beat in the cycle of ``occasion_start``   the beat belongs to the state before
 or the cycle after it                      specification's Error cases); the new occasion's
                                            repetition 0 begins with the next beat
 misplaced ``s_axis_tlast``                 counted (``TLAST_ERRORS``); framing follows the beat count
-full report FIFO                           the older waiting word is dropped (``REPORTS_DROPPED``); the
-                                           drain does not wait, and the occasion's last report is kept
+full report FIFO                           the older waiting word is dropped (``REPORTS_DROPPED``) and the
+                                           drain does not wait. An occasion's last word waits for room
+                                           and is kept, and a detection that arrives while it waits is
+                                           dropped and counted instead (see the specification's Report
+                                           path)
 counter read against its increment         the read returns the value before or after the increment;
                                            the order is free. A clearing write that meets an increment
                                            in the same cycle leaves 0

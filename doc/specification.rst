@@ -283,7 +283,9 @@ hold:
 - ``p = 3`` or ``P(p, q) >= P(p + 1, q)``
 
 The strict and non-strict comparisons make one beam of a group of equal peaks
-win, so a flat peak is reported once.
+win, so a flat peak is reported once. A row of 16 equal peaks is not
+reported, because azimuth wraps and no beam of the row beats its left
+neighbor.
 
 Interpolation
 ~~~~~~~~~~~~~
@@ -381,7 +383,8 @@ next cycle still belong to the state before it: in ``IDLE`` they are dropped
 and counted, and in ``ARMED`` or ``ACCUMULATE`` they go with the abandoned
 occasion. The new occasion's repetition 0 starts with the first beat after
 that. The
-``s_axis_tlast`` check runs on beats that are accumulated, and counts a missing
+``s_axis_tlast`` check runs on the beats that an occasion takes, those of the
+two cycles of an abandoning pulse included, and counts a missing
 ``s_axis_tlast`` once on beat 2,223 and an early one once on each beat that
 carries it.
 
@@ -392,23 +395,30 @@ A detection enters a one-word holding register, and the word held before it
 moves into the report FIFO of 16 words. When the FIFO is full at that moment,
 the held word is dropped and counted, and the new detection takes its place.
 When the occasion's last detection has been evaluated, the held word is marked
-with ``m_axis_tlast`` and waits for room in the FIFO, so the last report of an
-occasion is never dropped. An occasion without detections sends nothing. The
+with ``m_axis_tlast`` and waits for room in the FIFO, so a word marked last is
+never dropped. An occasion without detections sends nothing. The
 drain never waits for the report port, so its time does not depend on
 ``m_axis_tready``.
 
 The FIFO counts as full when it holds 16 words at the start of the cycle, so a
 word that leaves on ``m_axis`` in the same cycle does not make room. This keeps
-``m_axis_tready`` out of the push logic. In the rare case where a new
-occasion's detection arrives while the previous occasion's last word still
-waits for room, the new detection is dropped and counted, because the last
-word is never dropped.
+``m_axis_tready`` out of the push logic.
+
+A detection that arrives while the previous occasion's last word still waits
+for room is dropped and counted, because that word is kept. When it is its
+own occasion's last detection, every detection of that occasion has been
+dropped, and the occasion sends no word. For example, with ``m_axis_tready``
+low from before one occasion's drain until the next occasion has returned to
+``IDLE``, the second occasion sends nothing. Framing by ``m_axis_tlast`` is
+kept either way: an occasion is delivered up to its last word, or it sends
+nothing.
 
 Occasion timing
 ~~~~~~~~~~~~~~~
 
-The ingress takes the 16 beats of a tone into the free tone buffer and then
-holds ``s_axis_tready`` low until the spatial stage frees a buffer. At
+The ingress takes the 16 beats of a tone into the free tone buffer.
+``s_axis_tready`` follows the rule under the port table of the *PRACH
+detector interface*. At
 ``SPATIAL_MACS = 8`` the spatial stage takes 64 cycles a tone, so a repetition
 takes 139 x 64 = 8,896 cycles, and 17,792 cycles at ``SPATIAL_MACS = 4``.
 

@@ -1,7 +1,7 @@
 // Report path. A new detection takes the holding register and pushes the word
 // held before it into a 16-word FIFO, or drops that word when the FIFO is
 // full. The end of an occasion marks the held word as last, and it then waits
-// for room, so the last report is never dropped. The FIFO's head is an output
+// for room, so a word marked last is never dropped. The FIFO's head is an output
 // register that drives the stream, and the other 15 words sit in a ring.
 module prach_report (
     input  wire        clk,
@@ -48,7 +48,7 @@ module prach_report (
     wire out_load = out_free & (~ring_empty | push);
 
     // A new detection that meets a last word still waiting for room is the
-    // one dropped, because the occasion's last report is always kept.
+    // one dropped, because a word marked last is always kept.
     wire drop_new = report_valid & hold_valid & full & hold_last;
 
     reg [64:0] ring_head;
