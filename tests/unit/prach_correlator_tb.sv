@@ -108,7 +108,13 @@ module prach_correlator_tb;
     task automatic fail(input string message);
         failures = failures + 1;
         if (failures <= 30)
-            $display("[%0d] %s", cycle, message);
+            $display("[%0d] FAIL: %s", cycle, message);
+    endtask
+
+    // for checks that report once a drain, past the limit above
+    task automatic fail_drain(input string message);
+        failures = failures + 1;
+        $display("[%0d] FAIL: %s", cycle, message);
     endtask
 
     // behavioural stores: the request in cycle n returns in cycle n + 4
@@ -236,6 +242,23 @@ module prach_correlator_tb;
         end
     end
 
+    // The count that the first IFFT stage carries into each sync cycle, one
+    // on from its count in the cycle before. A drain that follows a stopped
+    // drain clock carries the count at which the clock stopped.
+    wire [7:0] first_stage_position = u_correlator.u_ifft.u_s0.position;
+    reg  [7:0] position_before_sync = 8'd0;
+    wire [7:0] carried_count = position_before_sync + 8'd1;
+    integer    sync_count = -1;
+    integer    first_frame_mismatches = 0;
+
+    always @(posedge gated_clk) begin
+        position_before_sync <= first_stage_position;
+        if (u_correlator.u_ifft.sync && !rst)
+            sync_count <= int'(carried_count);
+        if (ifft_valid && !rst && out_index < 256 && ifft_data !== expected_ifft[out_index])
+            first_frame_mismatches <= first_frame_mismatches + 1;
+    end
+
     task automatic load(input string folder, input integer index);
         string name;
         name = $sformatf("%s/drain%0d_", folder, index);
@@ -263,8 +286,10 @@ module prach_correlator_tb;
     // One drain; returns when the last det_valid has been seen, or at the
     // reset cycle when reset_at is set. Stimulus changes and procedural
     // checks happen on the falling edge, clear of the sampling edge.
-    task automatic drain(input integer reset_at);
+    task automatic drain(input integer reset_at, input bit after_stop);
         integer limit;
+        sync_count = -1;
+        first_frame_mismatches = 0;
         out_index = 0;
         det_index = 0;
         total_frames = 64 * cfg_roots;
@@ -281,6 +306,15 @@ module prach_correlator_tb;
             @(negedge gated_clk);
             limit = limit - 1;
         end
+
+        // the stale count must reach the first stage's delay bit
+        if (after_stop && (sync_count < 128 || sync_count > 255))
+            fail_drain($sformatf("first IFFT stage carries count %0d into the sync cycle, not 128 to 255",
+                                 sync_count));
+        if (first_frame_mismatches != 0)
+            fail_drain($sformatf("first frame of the drain: %0d of 256 samples off the model (count %0d at sync)",
+                                 first_frame_mismatches, sync_count));
+
         if (reset_at == 0) begin
             if (first_root_read - start_cycle < 9)
                 fail($sformatf("first root read %0d cycles after drain_start", first_root_read - start_cycle));
@@ -288,6 +322,7 @@ module prach_correlator_tb;
                 fail($sformatf("drain ended with %0d samples and %0d detections", out_index, det_index));
             $display("drain of %0d frames: last det_valid %0d cycles after drain_start, root port free %0d cycles",
                      total_frames, cycle - start_cycle, port_free_cycles);
+            $display("first IFFT stage count carried into the sync cycle %0d", sync_count);
             repeat (3) @(negedge gated_clk);
             check_idle("after the drain");
         end
@@ -313,7 +348,7 @@ module prach_correlator_tb;
             if (config_words[19] != 0) begin
                 // reset in mid-drain: everything must go idle, then the
                 // same drain starts in the first cycle after the reset
-                drain(config_words[19]);
+                drain(config_words[19], index > 0);
                 rst = 1'b1;
                 repeat (2) @(negedge gated_clk);
                 rst = 1'b0;
@@ -330,11 +365,16 @@ module prach_correlator_tb;
                 if (out_index != 256 * total_frames)
                     fail("restarted drain incomplete");
             end else begin
-                drain(0);
+                drain(0, index > 0);
             end
             frames = frames + total_frames;
 
-            // the drain clock stops between drains
+            // The drain clock stops between drains. We stop it with the first
+            // IFFT stage's count at 173, so the count that the stage carries
+            // into the next drain's sync cycle, 19 edges on, is 192 and has
+            // the stage's delay bit (7) set.
+            while (first_stage_position != 8'd173)
+                @(negedge gated_clk);
             clock_on = 1'b0;
             repeat (50) @(negedge clk);
             clock_on = 1'b1;
