@@ -259,6 +259,46 @@ module prach_correlator_tb;
             first_frame_mismatches <= first_frame_mismatches + 1;
     end
 
+    // drain_root reads 0 from the cycle of drain_start, steps by one up to
+    // the drain's last root, and holds that root until the next drain_start.
+    // Each drain reports its first fault only.
+    integer drain_roots = 0;
+    integer root_checks = 0;
+    integer previous_root = 0;
+    integer root_now;
+    integer last_root;
+    reg     root_reported = 1'b0;
+
+    task automatic fail_root(input string message);
+        root_reported = 1'b1;
+        fail_drain(message);
+    endtask
+
+    always @(posedge gated_clk) begin
+        root_now = int'(drain_root);
+        if (rst) begin
+            drain_roots = 0;
+            root_reported = 1'b0;
+        end else begin
+            if (drain_start) begin
+                drain_roots = int'(cfg_roots);
+                root_reported = 1'b0;
+            end
+            last_root = (drain_roots == 0) ? 0 : drain_roots - 1;
+            root_checks = root_checks + 1;
+            if (!root_reported) begin
+                if (drain_start && root_now != 0)
+                    fail_root($sformatf("drain_root %0d in the cycle of drain_start", root_now));
+                else if (!drain_start && (root_now < previous_root || root_now > previous_root + 1))
+                    fail_root($sformatf("drain_root went from %0d to %0d in a drain of %0d roots",
+                                        previous_root, root_now, drain_roots));
+                else if (root_now > last_root)
+                    fail_root($sformatf("drain_root %0d in a drain of %0d roots", root_now, drain_roots));
+            end
+        end
+        previous_root = root_now;
+    end
+
     task automatic load(input string folder, input integer index);
         string name;
         name = $sformatf("%s/drain%0d_", folder, index);
@@ -316,13 +356,16 @@ module prach_correlator_tb;
                                  first_frame_mismatches, sync_count));
 
         if (reset_at == 0) begin
+            if (int'(drain_root) != int'(cfg_roots) - 1)
+                fail_drain($sformatf("drain_root %0d at the end of a drain of %0d roots", drain_root, cfg_roots));
             if (first_root_read - start_cycle < 9)
                 fail($sformatf("first root read %0d cycles after drain_start", first_root_read - start_cycle));
             if (out_index != 256 * total_frames || det_index != total_frames)
                 fail($sformatf("drain ended with %0d samples and %0d detections", out_index, det_index));
             $display("drain of %0d frames: last det_valid %0d cycles after drain_start, root port free %0d cycles",
                      total_frames, cycle - start_cycle, port_free_cycles);
-            $display("first IFFT stage count carried into the sync cycle %0d", sync_count);
+            $display("first IFFT stage count carried into the sync cycle %0d, drain_root at the end %0d",
+                     sync_count, drain_root);
             repeat (3) @(negedge gated_clk);
             check_idle("after the drain");
         end
@@ -381,9 +424,9 @@ module prach_correlator_tb;
             repeat (2) @(negedge clk);
         end
 
-        $display("correlator: %0d drains, %0d frames, %0d values checked, %0d failures",
-                 drains, frames, checks, failures);
-        if (failures != 0 || checks == 0)
+        $display("correlator: %0d drains, %0d frames, %0d values and %0d drain_root cycles checked, %0d failures",
+                 drains, frames, checks, root_checks, failures);
+        if (failures != 0 || checks == 0 || root_checks == 0)
             $error("correlator bench failed");
         $finish;
     end
