@@ -48,6 +48,7 @@ bench registers prach_registers_tb "$registers_files" "+verilator+seed+1 +clk_ps
 bench counter prach_registers_counter_tb "tests/unit/prach_registers_counter_tb.sv rtl/prach_registers_counter.v $gate_files" ""
 bench root_store prach_root_store_tb "tests/unit/prach_root_store_tb.sv rtl/prach_root_store.v rtl/sram_256x128.v tests/models/fakeram_256x128.v $gate_files" ""
 bench sequencer prach_sequencer_tb "tests/unit/prach_sequencer_tb.sv rtl/prach_sequencer.v $gate_files" ""
+bench occasion prach_occasion_tb "tests/unit/prach_occasion_tb.sv rtl/prach_sequencer.v rtl/prach_ingress.v $gate_files" ""
 
 echo "unit benches: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
