@@ -76,7 +76,8 @@ module prach_ingress_tb;
     endtask
 
     // reference: a beat belongs to the occasion in force in the cycle of its
-    // transfer, and a flush in the next cycle abandons it
+    // transfer, and a flush in the next cycle abandons it, although its
+    // s_axis_tlast is still checked
     typedef struct {
         logic [1023:0] data;
         int            tone;
@@ -110,12 +111,14 @@ module prach_ingress_tb;
         ref_started    = 1'b0;
     endtask
 
+    task automatic reference_tlast(input bit last);
+        if (last != ((ref_tone == TONES - 1) && (ref_beat == 15)))
+            expected_tlast_errors++;
+    endtask
+
     task automatic reference_beat(input logic [63:0] data, input bit last);
         tone_t tone;
-        bit    final_beat;
-        final_beat = (ref_tone == TONES - 1) && (ref_beat == 15);
-        if (last != final_beat)
-            expected_tlast_errors++;
+        reference_tlast(last);
         if (!ref_started)
             expected_first_beats++;
         ref_started = 1'b1;
@@ -147,7 +150,9 @@ module prach_ingress_tb;
             if (pending) begin
                 if (!pending_accept || ref_done)
                     expected_drops++;
-                else if (!flush)
+                else if (flush)
+                    reference_tlast(pending_last);
+                else
                     reference_beat(pending_data, pending_last);
             end
             if (flush)
@@ -270,6 +275,63 @@ module prach_ingress_tb;
         flush = 1'b0;
     endtask
 
+    // Beats back to back from stream_beat on, with an occasion_start at the
+    // sequencer's timing: the pulse in the cycle c that takes beat
+    // start_beat, then flush and accept_beats in cycle c + 2. The beats of c
+    // and c + 1 are the last ones sent. Beats from tlast_from on carry
+    // s_axis_tlast, earlier ones only on beat 2,223 unless it is missing_beat.
+    task automatic start_in_stream(input int start_beat, input int tlast_from, input int missing_beat,
+                                   input int repetitions);
+        bit start_cycle;
+        start_cycle = 1'b0;
+        while (!start_cycle) begin
+            @(negedge clk);
+            s_axis_tvalid = 1'b1;
+            s_axis_tdata  = {$urandom, $urandom};
+            s_axis_tlast  = stream_beat >= tlast_from
+                            || ((stream_beat % BEATS) == BEATS - 1 && stream_beat != missing_beat);
+            if (s_axis_tready) begin
+                start_cycle = (stream_beat == start_beat);
+                stream_beat++;
+            end
+        end
+
+        @(negedge clk);
+        s_axis_tdata = {$urandom, $urandom};
+        s_axis_tlast = stream_beat >= tlast_from
+                       || ((stream_beat % BEATS) == BEATS - 1 && stream_beat != missing_beat);
+        check(s_axis_tready, "no beat taken in the cycle after occasion_start");
+        stream_beat++;
+
+        @(negedge clk);
+        s_axis_tvalid   = 1'b0;
+        s_axis_tlast    = 1'b0;
+        flush           = 1'b1;
+        accept_beats    = 1'b1;
+        cfg_repetitions = 4'(repetitions);
+        stream_beat     = 0;
+        @(negedge clk);
+        flush = 1'b0;
+    endtask
+
+    // event counts of one case, against the numbers worked out for it
+    int drops_before;
+    int tlast_errors_before;
+
+    task automatic mark_counts();
+        drops_before        = drops;
+        tlast_errors_before = tlast_errors;
+    endtask
+
+    task automatic check_case(input string name, input int new_drops, input int new_tlast_errors);
+        check(drops - drops_before == new_drops,
+              $sformatf("%s: %0d beats dropped, expected %0d", name, drops - drops_before, new_drops));
+        check(tlast_errors - tlast_errors_before == new_tlast_errors,
+              $sformatf("%s: %0d tlast errors, expected %0d", name, tlast_errors - tlast_errors_before,
+                        new_tlast_errors));
+        check_counts(name);
+    endtask
+
     task automatic settle();
         repeat (60 * (max_wait + 20)) @(negedge clk);
     endtask
@@ -379,6 +441,40 @@ module prach_ingress_tb;
         settle();
         check_counts("after reset");
         check(repetition == 2, $sformatf("repetition %0d after three", repetition));
+
+        // Abandons whose beats of c and c + 1 both go with the old occasion,
+        // with a consumer fast enough to keep the beats back to back. With
+        // s_axis_tlast on every beat, beats 0 to 2,225 are taken and all but
+        // beat 2,223 count.
+        max_wait = 0;
+        settle();
+        start_occasion(2);
+        mark_counts();
+        start_in_stream(2224, 0, -1, 2);
+        settle();
+        check_case("abandon with s_axis_tlast on every beat", 0, 2225);
+
+        // the missing s_axis_tlast of beat 2,223, taken in c + 1
+        mark_counts();
+        start_in_stream(2222, BEATS, 2223, 2);
+        settle();
+        check_case("abandon on a beat 2,223 without s_axis_tlast", 0, 1);
+
+        // in IDLE the beats of c and c + 1 are dropped, and their
+        // s_axis_tlast is not checked
+        @(negedge clk);
+        accept_beats = 1'b0;
+        settle();
+        mark_counts();
+        start_in_stream(10, 0, -1, 1);
+        settle();
+        check_case("start in IDLE", 12, 0);
+
+        // likewise after the last repetition
+        mark_counts();
+        start_in_stream(BEATS + 5, BEATS, -1, 1);
+        settle();
+        check_case("start after the last repetition", 7, 0);
 
         $display("prach_ingress_tb: %0d passed, %0d failed", passed, failed);
         if (failed != 0)
