@@ -5,6 +5,7 @@ set -u
 cd "$(dirname "$0")/.."
 build="${1:-build/unit}"
 mkdir -p "$build"
+build=$(cd "$build" && pwd)
 passed=0
 failed=0
 
@@ -19,7 +20,7 @@ record() {
 }
 
 # front units and the correlator group have runners of their own
-tests/unit/front_units.sh "$PWD/$build/front" > "$build/front.log" 2>&1
+tests/unit/front_units.sh "$build/front" > "$build/front.log" 2>&1
 record front $?
 python3 tests/unit/prach_correlator_units.py "$build/correlator" > "$build/correlator.log" 2>&1
 record correlator $?
