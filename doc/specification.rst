@@ -465,7 +465,11 @@ Two phase gates clock the accumulate units (``clk_front``) and the drain
 units (``clk_back``). Below them and on the free clocks, every bank of
 registers that loads under one enable and is idle for most edges has a gate
 of its own, written beside its registers, in place of a hold mux. A gated
-register loads on every edge of its gated clock. The gates take their test
+register loads on every edge of its gated clock. A unit behind a phase gate
+keeps its counts while its clock is stopped, so a count that a start pulse
+aligns (the inverse transform's positions at its ``sync``, the drain's root
+at ``drain_start``) takes the aligned value in the pulse's own cycle, not
+the value left from the previous occasion. The gates take their test
 enable from ``scan_en``, so every gate is open in shift, and the gated
 registers stay in their chains.
 
