@@ -278,6 +278,12 @@ port registers lie within -8.3 and +11.2 ps of the mean at SS in the
 flow's report (12.9 ps at sign-off). ``make port-arrivals`` lists them and
 the lag buffers by gate.
 
+Release 1.6's layout (run R9) has 1,243 hold cells against R8's 566. On
+its placement the tree builder reaches the two phase gates one buffer
+level later, which pads every other sink by about 65 ps at SS and moves
+the lag buffers to other gates, and the ingress's tone buffers take 513 of
+the hold cells (193 in R8). Its record gives the figures.
+
 The remaining distance to 50,000 lies mostly in units that came out larger
 than the plan's estimates: the correlator (18,955 cells after synthesis
 against 14,000, four complex multipliers), the detector (6,910 against
@@ -634,11 +640,12 @@ clocks stay ideal and the budgets count from the clock ports.
 Timing at the top
 ~~~~~~~~~~~~~~~~~
 
-These figures come from the hand-off views of release 1.5, which are those
-of run V6's recovered layout written at 813.8 ps, and from sign-off of run
-V6 (``make signoff RECORD=--record`` of commit 1fc8f61's layout). Release
-1.4's views of V5 gave a minimum period of 795.4 ps at SS and 490.1 ps at
-FF, and release 1.3's of V4 803.8 ps at SS. From the views, each figure is
+These figures come from the hand-off views of release 1.6, which are those
+of run V7's recovered layout written at 813.8 ps, and from sign-off of run
+V7 (``make signoff RECORD=--record`` of commit 0a5ba37's layout). Release
+1.5's views of V6 gave a minimum period of 792.8 ps at SS and 506.5 ps at
+FF, release 1.4's of V5 795.4 ps and 490.1 ps, and release 1.3's of V4
+803.8 ps at SS. From the views, each figure is
 the table entry at the smallest transition and the load nearest 4 fF, as a
 range over the bits and both edges. Latency, clock-to-output and setup and
 hold at the ports count from the edge at the ``clk`` port.
@@ -646,14 +653,14 @@ hold at the ports count from the edge at the ``clk`` port.
 =================================================  ===============  ===============
 figure                                             SS               FF
 =================================================  ===============  ===============
-``clk`` latency, port to registers (views)         211 to 436 ps    147 to 271 ps
-``clk`` mean arrival at registers (sign-off)       384 ps           237 ps
-``hclk`` mean arrival at registers (sign-off)      213 ps           120 ps
-``m_axis_tdata`` clock-to-output                   509 to 604 ps    297 to 338 ps
-``s_axis_tdata`` setup                             -177 to -126 ps  -133 to -117 ps
-``s_axis_tdata`` hold                              229 to 265 ps    173 to 185 ps
-``clk`` minimum period                             792.8 ps         506.5 ps
-hold slack inside the block (sign-off)             +31.5 ps         +11.6 ps
+``clk`` latency, port to registers (views)         250 to 493 ps    165 to 291 ps
+``clk`` mean arrival at registers (sign-off)       454 ps           272 ps
+``hclk`` mean arrival at registers (sign-off)      179 ps           101 ps
+``m_axis_tdata`` clock-to-output                   551 to 634 ps    316 to 351 ps
+``s_axis_tdata`` setup                             -243 to -195 ps  -162 to -146 ps
+``s_axis_tdata`` hold                              298 to 330 ps    198 to 216 ps
+``clk`` minimum period                             792.8 ps         521.4 ps
+hold slack inside the block (sign-off)             +22.0 ps         +11.2 ps
 =================================================  ===============  ===============
 
 The early ``clk`` latency of the views is that of the macros' clock pins,
@@ -661,11 +668,11 @@ which the tree clocks 30 to 100 ps ahead of the registers (*Size*).
 
 The port budgets of the specification (*Port budgets*) count from the mean
 clock arrival at the block's registers. The top's tree must therefore reach
-the ``clk`` port early by the block's own latency, 384 ps at SS and 237 ps at
+the ``clk`` port early by the block's own latency, 454 ps at SS and 272 ps at
 FF, so that the block's registers are clocked with those of the front end and
-the packetizer, and ``hclk`` early by 213 ps and 120 ps. The sign-off figures
+the packetizer, and ``hclk`` early by 179 ps and 101 ps. The sign-off figures
 include the x4 buffer that drives each port in the block's constraints. The
-latency moves by 147 ps between the corners, so a top tree that is balanced
+latency moves by 182 ps between the corners, so a top tree that is balanced
 at SS must be checked again at FF.
 
 The model's minimum period of ``clk`` is the period of the constraints it
@@ -677,13 +684,13 @@ common path credit, as the timer applies them. Release 1.2's model gave
 904 ps (904 - 10.0), not because of the SRAMs or the credit. Release 1.3's
 model, written at 813.8 ps on V4, gave 803.8 ps (813.8 - 10.0). Release
 1.4's, written on V5, gave 795.4 ps (813.8 - 18.4, the recovery's worst
-path at its 21 ps band or its own closure slack), and release 1.5's, on
-V6, gives 792.8 ps (813.8 - 21.0, the band), so a top level at either
+path at its 21 ps band or its own closure slack), and releases 1.5 and
+1.6, on V6 and V7, give 792.8 ps (813.8 - 21.0, the band), so a top level at either
 grade can take the block from it. The paths through the
 SRAMs rest on typical-only views, so the figure is an estimate.
 
-The block leaves 11.6 ps of hold at FF (V6), on a scan input of the
-correlator's inverse transform (``u_correlator.u_ifft.u_s3.g_flops.line[2][15]``). The models hold only the arcs at the ports, so the top
+The block leaves 11.2 ps of hold at FF (V7), on a scan input of the
+correlator's first twiddle multiplier (``u_correlator.u_ifft.u_t0.u_multiply.re_code[12]``). The models hold only the arcs at the ports, so the top
 must time the block flat (its netlist and the SPEF of each corner) at FF
 with the top's own clock tree, and drive ``clk`` and ``hclk`` with at least
 an x4 buffer, as the block was closed with that slew.

@@ -39,6 +39,9 @@ P8     1fc8f61  placement    +31.1   0        +30.8                    26,773   
 R8     1fc8f61  routed       +23.1   0        +11.7   0         0      46,304 die  60,018
 V6     1fc8f61  recovery     +20.4   0        +11.6   0         0      46,304 die  60,018
 E3     c175aaa  metal ECO    +20.3   0        +11.6   0         0      46,304 die  60,018
+P9     0a5ba37  placement    +31.1   0        +18.1                    26,829      59,722
+R9     0a5ba37  routed       +31.9   0        +11.3   0         0      46,304 die  61,779
+V7     0a5ba37  recovery     +20.8   0        +11.2   0         0      46,304 die  61,779
 =====  =======  ===========  ======  =======  ======  ========  =====  ==========  ======
 
 The sign-off command's own table of figures is ``runs/signoff.csv``, written
@@ -85,6 +88,10 @@ byte, with eight further DRC draws on V6.
 P8 is P7 byte for byte. Qualification E3 (branch ``trial-e3``) is a
 timing change on V6 by the metal-only ECO stage held to the clock tree's
 non-default rule, with new wires beside the rule trunks of both clocks.
+
+Release 1.6 (runs P9, R9 and V7) is the layout of the mended RTL, on
+release 1.5's flow. R9's record compares it with a build of release 1.5
+made beside it.
 
 Runs that judge one part of a layout rather than build one have a record
 but no row: ``ir1`` compares the flow's static drop analysis with sign-off's
