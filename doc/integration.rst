@@ -436,8 +436,8 @@ they ran it:
 7. Run the whole sign-off on it (E1 and E3: SIGNOFF PASS; a new configuration
    needs ``--record`` once for its row in ``runs/signoff.csv``), or, for a
    rehearsal, sign-off's logic, timing, layout and decks groups (E2), and
-   the changed unit's bench on the patched copy (``eco/metal/e2_bench.sh``
-   on E2's branch).
+   the changed unit's bench on the patched copy (``eco/metal/e2_bench.sh``,
+   which runs at commit fbfcb1f).
 
 The clock tree puts 26 nets, the trunks of clk and hclk near their roots
 and of the gated clocks of ``u_gate_front`` and ``u_gate_back``, on the

@@ -1,9 +1,10 @@
 E1: qualification of the metal-only ECO stage, a timing change
 ==============================================================
 
-Branch ``trial-e1`` (commit 93008c6, on main's fbfcb1f) holds the change
-list ``eco/metal/e1.tcl`` and the configuration ``signoff/e1.toml``; they
-stay on the branch. The run: ``make metal-eco ECO=e1 THREADS=8`` on a copy
+The change list ``eco/metal/e1.tcl`` and the configuration
+``signoff/e1.toml`` ran from branch ``trial-e1`` (commit 93008c6, on main's
+fbfcb1f), and they are kept in ``eco/metal/`` and ``signoff/`` to run at
+commit fbfcb1f. The run: ``make metal-eco ECO=e1 THREADS=8`` on a copy
 of the build of runs R7 and V5, then ``signoff run signoff/e1.toml -j 6``.
 The function does not change.
 

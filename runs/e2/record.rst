@@ -2,11 +2,12 @@ E2: rehearsal of a functional metal-only fix
 ============================================
 
 A rehearsal of the procedure for a functional fix after the base layers
-are made. It is never merged: the RTL of release 1.4 does not change, and
-the branch ``trial-e2`` (commit 5891148, on main's fbfcb1f) holds the RTL
-patch ``eco/metal/e2.patch``, the change list ``eco/metal/e2.tcl``, the
-bench script ``eco/metal/e2_bench.sh`` and the configuration
-``signoff/e2.toml``.
+are made. It is never merged, and the RTL of release 1.4 does not change.
+The RTL patch ``eco/metal/e2.patch``, the change list ``eco/metal/e2.tcl``,
+the bench script ``eco/metal/e2_bench.sh`` and the configuration
+``signoff/e2.toml`` ran from branch ``trial-e2`` (commit 5891148, on main's
+fbfcb1f), and they are kept in ``eco/metal/`` and ``signoff/`` to run at
+commit fbfcb1f.
 
 The change
 ----------

@@ -1,9 +1,10 @@
 E3: qualification of the metal-only ECO stage against the clock rule
 ====================================================================
 
-Branch ``trial-e3`` (change list at commit c175aaa, on main's 0ee50f2)
-holds the change list ``eco/metal/e3.tcl`` and the configuration
-``signoff/e3.toml``; they stay on the branch. The base is the closure
+The change list ``eco/metal/e3.tcl`` and the configuration
+``signoff/e3.toml`` ran from branch ``trial-e3`` (commit c175aaa, on main's
+0ee50f2), and they are kept in ``eco/metal/`` and ``signoff/`` to run at
+commit d35da57. The base is the closure
 layout R8 and its leakage recovery V6, the layouts of commit 1fc8f61,
 whose stage stamps match the branch. The runs were
 ``make metal-eco ECO=e3 METAL_NDR_HOLD=0 THREADS=4``, then
