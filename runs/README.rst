@@ -76,16 +76,15 @@ Release 1.4 (runs P7, R7 and V5, the spare cells and the recovery's
 floor by endpoint) has its own (``release-1.4``), the sign-off of commit
 fbfcb1f from a clean checkout on all four configurations, which rebuilt
 R7 and V5 byte for byte, with four further DRC draws on V5. In the flow's
-own timing R7 and V5 read +18.4 ps at SS. Qualification E1 (branch ``trial-e1``) is a
-timing change on V5 by the metal-only ECO stage, and E2 (branch
-``trial-e2``) a rehearsal of a functional metal fix, never merged, with a
+own timing R7 and V5 read +18.4 ps at SS. Qualification E1 is a
+timing change on V5 by the metal-only ECO stage, and E2 a rehearsal of a functional metal fix, never merged, with a
 record (``e2``) and no row.
 
 Release 1.5 (runs P8, R8 and V6, no lag buffer above a port register) has
 its own (``release-1.5``), the sign-off of commit 1f0b230 from a clean
 checkout on all four configurations, which rebuilt R8 and V6 byte for
 byte, with eight further DRC draws on V6.
-P8 is P7 byte for byte. Qualification E3 (branch ``trial-e3``) is a
+P8 is P7 byte for byte. Qualification E3 is a
 timing change on V6 by the metal-only ECO stage held to the clock tree's
 non-default rule, with new wires beside the rule trunks of both clocks.
 
