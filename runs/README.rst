@@ -88,9 +88,11 @@ P8 is P7 byte for byte. Qualification E3 is a
 timing change on V6 by the metal-only ECO stage held to the clock tree's
 non-default rule, with new wires beside the rule trunks of both clocks.
 
-Release 1.6 (runs P9, R9 and V7) is the layout of the mended RTL, on
-release 1.5's flow. R9's record compares it with a build of release 1.5
-made beside it.
+Release 1.6 (runs P9, R9 and V7, the layout of the mended RTL on release
+1.5's flow) has its own (``release-1.6``), the sign-off of commit f0467bc
+from a clean checkout on all four configurations, which rebuilt R9 and V7
+byte for byte, with four further DRC draws on V7. R9's record compares it
+with a build of release 1.5 made beside it.
 
 Runs that judge one part of a layout rather than build one have a record
 but no row: ``ir1`` compares the flow's static drop analysis with sign-off's

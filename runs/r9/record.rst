@@ -133,7 +133,7 @@ cell area                         9,675 um2      9,693 um2      9,693 um2
 wire length                       681,359 um     692,863 um     692,863 um
 DRC (deck, router)                0, 0           0, 0           0, 0
 compare points on random cycles   140            144            226
-mutants, control mutants          86.7%, 90.0%  86.7%, 90.0%   86.7%, 90.0%
+mutants, control mutants          86.7%, 90.0%   86.7%, 90.0%   86.7%, 90.0%
 ================================  =============  =============  =============
 
 The R8 column is its record's. Setup at SS rose by 8.8 ps and the
@@ -151,6 +151,7 @@ Placement P9 has 59,722 placed cells and 26,829 um2 of cell and macro
 area (P8 59,038 and 26,773) and reads +31.1 ps of setup at SS and +18.1
 ps of hold at FF in the flow.
 
-Not checked: the DRC deck's windows outside this run's own draw, the
+Not checked: the DRC deck's windows outside this run's own draw and the
+release record's four further draws (266 of 494), the
 macros' timing beyond their typical-only views, and the cause of the clock
 tree's extra level.

@@ -81,6 +81,7 @@ The hand-off views of V7 (``make handoff``, in ``make signoff``) give a
 ``clk`` minimum period of 792.8 ps at SS and 521.4 ps at FF, against
 792.8 and 506.5 ps for V6 (integration notes, *Timing at the top*).
 
-Not checked: the DRC deck's windows outside this run's own draw, the
+Not checked: the DRC deck's windows outside this run's own draw and the
+release record's four further draws (266 of 494), the
 macros' timing beyond their typical-only views, and ``make
 extraction-compare`` on V7.
