@@ -43,11 +43,11 @@ port                     dir  width  clock   description
 =======================  ===  =====  ======  ===============================================
 
 ``s_axis_tready`` is registered and decided a cycle ahead, as if the cycle
-before had taken a beat. It is low in the 3 cycles after the cycle that takes
-a tone's 16th beat, and after them for as long as both tone buffers are full.
-While a tone lacks only its last beat, a cycle with ``s_axis_tready`` high and
-no beat is followed by one cycle with it low. After the last beat of the last
-repetition it is low for at most 2 cycles and then high.
+before had taken a beat. After the cycle that takes a tone's 16th beat it is
+low for 3 cycles, and then for as long as both tone buffers are full, except
+after the last beat of the last repetition, when it is low for at most 2
+cycles and then high. While a tone lacks only its last beat, a cycle with
+``s_axis_tready`` high and no beat is followed by one cycle with it low.
 
 The edges below count the first ``clk`` edge after a change of ``rst_n`` as
 the first. The compute logic enters reset on the second edge after ``rst_n``
